@@ -212,6 +212,13 @@ foreach row [$block getRows] {
     $site_count [$site getWidth]
 }
 cut_rows -halo_width_x $tracker_halo -halo_width_y $tracker_halo
+
+# Block placement over the slice columns. They have no rows, and a cell that
+# global placement leaves in the channel between two slices lies further
+# from the spine than the legalizer reaches.
+set core [$block getCoreArea]
+create_blockage -region [list [expr {[$core xMin] / double($dbu)}] [expr {[$core yMin] / double($dbu)}] $row_x0 [expr {[$core yMax] / double($dbu)}]]
+create_blockage -region [list $row_x1 [expr {[$core yMin] / double($dbu)}] [expr {[$core xMax] / double($dbu)}] [expr {[$core yMax] / double($dbu)}]]
 check_macros
 tapcell -distance 25 -tapcell_master $tap_cell -endcap_master $tap_cell
 

@@ -23,7 +23,11 @@ estimate_parasitics -placement
 buffer_ports -inputs -outputs
 repair_design
 set_placement_padding -global -left 1 -right 1
-detailed_placement
+
+# Let the legalizer reach 60 um. At the top, global placement leaves a few
+# cells in the channels between slices, which have no rows, up to 35 um from
+# the nearest row of the spine.
+detailed_placement -max_displacement {60 60}
 set_placement_padding -global -left 0 -right 0
 optimize_mirroring
 check_placement -verbose
@@ -32,7 +36,7 @@ estimate_parasitics -placement
 # Repair setup before the tree, as the placed slack sets the clock tree's
 # starting point
 repair_timing -setup -skip_last_gasp
-detailed_placement
+detailed_placement -max_displacement {60 60}
 check_placement -verbose
 estimate_parasitics -placement
 

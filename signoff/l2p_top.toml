@@ -58,3 +58,7 @@ reason = "asynchronous resets, each released through its own domain's reset sync
 mode = "func"
 macro_mw.fakeram_256x128 = 7.5
 macro_mw.fakeregfile_128x64 = 3.75
+# Bump feed points on the M9 straps under each 16 um pad, copied from the
+# power_sources.toml that flow/pdn_top.tcl writes in the top's build folder
+sources.VDD = [["M9", 10.166, 14.313], ["M9", 10.166, 20.563], ["M9", 10.166, 26.813], ["M9", 16.416, 14.313], ["M9", 16.416, 20.563], ["M9", 16.416, 26.813], ["M9", 10.166, 114.313], ["M9", 10.166, 120.563], ["M9", 10.166, 126.813], ["M9", 16.416, 114.313], ["M9", 16.416, 120.563], ["M9", 16.416, 126.813], ["M9", 10.166, 214.313], ["M9", 10.166, 220.563], ["M9", 10.166, 226.813], ["M9", 16.416, 214.313], ["M9", 16.416, 220.563], ["M9", 16.416, 226.813], ["M9", 10.166, 314.313], ["M9", 10.166, 320.563], ["M9", 10.166, 326.813], ["M9", 16.416, 314.313], ["M9", 16.416, 320.563], ["M9", 16.416, 326.813], ["M9", 53.916, 64.313], ["M9", 53.916, 70.563], ["M9", 53.916, 76.813], ["M9", 60.166, 64.313], ["M9", 60.166, 70.563], ["M9", 60.166, 76.813], ["M9", 66.416, 64.313], ["M9", 66.416, 70.563], ["M9", 66.416, 76.813], ["M9", 53.916, 164.313], ["M9", 53.916, 170.563], ["M9", 53.916, 176.813], ["M9", 60.166, 164.313], ["M9", 60.166, 170.563], ["M9", 60.166, 176.813], ["M9", 66.416, 164.313], ["M9", 66.416, 170.563], ["M9", 66.416, 176.813], ["M9", 53.916, 264.313], ["M9", 53.916, 270.563], ["M9", 53.916, 276.813], ["M9", 60.166, 264.313], ["M9", 60.166, 270.563], ["M9", 60.166, 276.813], ["M9", 66.416, 264.313], ["M9", 66.416, 270.563], ["M9", 66.416, 276.813], ["M9", 103.916, 14.313], ["M9", 103.916, 20.563], ["M9", 103.916, 26.813], ["M9", 110.166, 14.313], ["M9", 110.166, 20.563], ["M9", 110.166, 26.813], ["M9", 116.416, 14.313], ["M9", 116.416, 20.563], ["M9", 116.416, 26.813], ["M9", 103.916, 114.313], ["M9", 103.916, 120.563], ["M9", 103.916, 126.813], ["M9", 110.166, 114.313], ["M9", 110.166, 120.563], ["M9", 110.166, 126.813], ["M9", 116.416, 114.313], ["M9", 116.416, 120.563], ["M9", 116.416, 126.813], ["M9", 103.916, 214.313], ["M9", 103.916, 220.563], ["M9", 103.916, 226.813], ["M9", 110.166, 214.313], ["M9", 110.166, 220.563], ["M9", 110.166, 226.813], ["M9", 116.416, 214.313], ["M9", 116.416, 220.563], ["M9", 116.416, 226.813], ["M9", 103.916, 314.313], ["M9", 103.916, 320.563], ["M9", 103.916, 326.813], ["M9", 110.166, 314.313], ["M9", 110.166, 320.563], ["M9", 110.166, 326.813], ["M9", 116.416, 314.313], ["M9", 116.416, 320.563], ["M9", 116.416, 326.813], ["M9", 153.916, 64.313], ["M9", 153.916, 70.563], ["M9", 153.916, 76.813], ["M9", 160.166, 64.313], ["M9", 160.166, 70.563], ["M9", 160.166, 76.813], ["M9", 166.416, 64.313], ["M9", 166.416, 70.563], ["M9", 166.416, 76.813], ["M9", 153.916, 164.313], ["M9", 153.916, 170.563], ["M9", 153.916, 176.813], ["M9", 160.166, 164.313], ["M9", 160.166, 170.563], ["M9", 160.166, 176.813], ["M9", 166.416, 164.313], ["M9", 166.416, 170.563], ["M9", 166.416, 176.813], ["M9", 153.916, 264.313], ["M9", 153.916, 270.563], ["M9", 153.916, 276.813], ["M9", 160.166, 264.313], ["M9", 160.166, 270.563], ["M9", 160.166, 276.813], ["M9", 166.416, 264.313], ["M9", 166.416, 270.563], ["M9", 166.416, 276.813], ["M9", 203.916, 14.313], ["M9", 203.916, 20.563], ["M9", 203.916, 26.813], ["M9", 210.166, 14.313], ["M9", 210.166, 20.563], ["M9", 210.166, 26.813], ["M9", 216.416, 14.313], ["M9", 216.416, 20.563], ["M9", 216.416, 26.813], ["M9", 203.916, 114.313], ["M9", 203.916, 120.563], ["M9", 203.916, 126.813], ["M9", 210.166, 114.313], ["M9", 210.166, 120.563], ["M9", 210.166, 126.813], ["M9", 216.416, 114.313], ["M9", 216.416, 120.563], ["M9", 216.416, 126.813], ["M9", 203.916, 214.313], ["M9", 203.916, 220.563], ["M9", 203.916, 226.813], ["M9", 210.166, 214.313], ["M9", 210.166, 220.563], ["M9", 210.166, 226.813], ["M9", 216.416, 214.313], ["M9", 216.416, 220.563], ["M9", 216.416, 226.813], ["M9", 203.916, 314.313], ["M9", 203.916, 320.563], ["M9", 203.916, 326.813], ["M9", 210.166, 314.313], ["M9", 210.166, 320.563], ["M9", 210.166, 326.813], ["M9", 216.416, 314.313], ["M9", 216.416, 320.563], ["M9", 216.416, 326.813], ["M9", 253.916, 64.313], ["M9", 253.916, 70.563], ["M9", 253.916, 76.813], ["M9", 260.166, 64.313], ["M9", 260.166, 70.563], ["M9", 260.166, 76.813], ["M9", 266.416, 64.313], ["M9", 266.416, 70.563], ["M9", 266.416, 76.813], ["M9", 253.916, 164.313], ["M9", 253.916, 170.563], ["M9", 253.916, 176.813], ["M9", 260.166, 164.313], ["M9", 260.166, 170.563], ["M9", 260.166, 176.813], ["M9", 266.416, 164.313], ["M9", 266.416, 170.563], ["M9", 266.416, 176.813], ["M9", 253.916, 264.313], ["M9", 253.916, 270.563], ["M9", 253.916, 276.813], ["M9", 260.166, 264.313], ["M9", 260.166, 270.563], ["M9", 260.166, 276.813], ["M9", 266.416, 264.313], ["M9", 266.416, 270.563], ["M9", 266.416, 276.813]]
+sources.VSS = [["M9", 7.041, 67.438], ["M9", 7.041, 73.688], ["M9", 7.041, 79.938], ["M9", 13.291, 67.438], ["M9", 13.291, 73.688], ["M9", 13.291, 79.938], ["M9", 19.541, 67.438], ["M9", 19.541, 73.688], ["M9", 19.541, 79.938], ["M9", 7.041, 167.438], ["M9", 7.041, 173.688], ["M9", 7.041, 179.938], ["M9", 13.291, 167.438], ["M9", 13.291, 173.688], ["M9", 13.291, 179.938], ["M9", 19.541, 167.438], ["M9", 19.541, 173.688], ["M9", 19.541, 179.938], ["M9", 7.041, 267.438], ["M9", 7.041, 273.688], ["M9", 7.041, 279.938], ["M9", 13.291, 267.438], ["M9", 13.291, 273.688], ["M9", 13.291, 279.938], ["M9", 19.541, 267.438], ["M9", 19.541, 273.688], ["M9", 19.541, 279.938], ["M9", 57.041, 17.438], ["M9", 57.041, 23.688], ["M9", 57.041, 29.938], ["M9", 63.291, 17.438], ["M9", 63.291, 23.688], ["M9", 63.291, 29.938], ["M9", 69.541, 17.438], ["M9", 69.541, 23.688], ["M9", 69.541, 29.938], ["M9", 57.041, 117.438], ["M9", 57.041, 123.688], ["M9", 57.041, 129.938], ["M9", 63.291, 117.438], ["M9", 63.291, 123.688], ["M9", 63.291, 129.938], ["M9", 69.541, 117.438], ["M9", 69.541, 123.688], ["M9", 69.541, 129.938], ["M9", 57.041, 217.438], ["M9", 57.041, 223.688], ["M9", 57.041, 229.938], ["M9", 63.291, 217.438], ["M9", 63.291, 223.688], ["M9", 63.291, 229.938], ["M9", 69.541, 217.438], ["M9", 69.541, 223.688], ["M9", 69.541, 229.938], ["M9", 57.041, 317.438], ["M9", 57.041, 323.688], ["M9", 57.041, 329.938], ["M9", 63.291, 317.438], ["M9", 63.291, 323.688], ["M9", 63.291, 329.938], ["M9", 69.541, 317.438], ["M9", 69.541, 323.688], ["M9", 69.541, 329.938], ["M9", 107.041, 67.438], ["M9", 107.041, 73.688], ["M9", 107.041, 79.938], ["M9", 113.291, 67.438], ["M9", 113.291, 73.688], ["M9", 113.291, 79.938], ["M9", 119.541, 67.438], ["M9", 119.541, 73.688], ["M9", 119.541, 79.938], ["M9", 107.041, 167.438], ["M9", 107.041, 173.688], ["M9", 107.041, 179.938], ["M9", 113.291, 167.438], ["M9", 113.291, 173.688], ["M9", 113.291, 179.938], ["M9", 119.541, 167.438], ["M9", 119.541, 173.688], ["M9", 119.541, 179.938], ["M9", 107.041, 267.438], ["M9", 107.041, 273.688], ["M9", 107.041, 279.938], ["M9", 113.291, 267.438], ["M9", 113.291, 273.688], ["M9", 113.291, 279.938], ["M9", 119.541, 267.438], ["M9", 119.541, 273.688], ["M9", 119.541, 279.938], ["M9", 157.041, 17.438], ["M9", 157.041, 23.688], ["M9", 157.041, 29.938], ["M9", 163.291, 17.438], ["M9", 163.291, 23.688], ["M9", 163.291, 29.938], ["M9", 169.541, 17.438], ["M9", 169.541, 23.688], ["M9", 169.541, 29.938], ["M9", 157.041, 117.438], ["M9", 157.041, 123.688], ["M9", 157.041, 129.938], ["M9", 163.291, 117.438], ["M9", 163.291, 123.688], ["M9", 163.291, 129.938], ["M9", 169.541, 117.438], ["M9", 169.541, 123.688], ["M9", 169.541, 129.938], ["M9", 157.041, 217.438], ["M9", 157.041, 223.688], ["M9", 157.041, 229.938], ["M9", 163.291, 217.438], ["M9", 163.291, 223.688], ["M9", 163.291, 229.938], ["M9", 169.541, 217.438], ["M9", 169.541, 223.688], ["M9", 169.541, 229.938], ["M9", 157.041, 317.438], ["M9", 157.041, 323.688], ["M9", 157.041, 329.938], ["M9", 163.291, 317.438], ["M9", 163.291, 323.688], ["M9", 163.291, 329.938], ["M9", 169.541, 317.438], ["M9", 169.541, 323.688], ["M9", 169.541, 329.938], ["M9", 207.041, 67.438], ["M9", 207.041, 73.688], ["M9", 207.041, 79.938], ["M9", 213.291, 67.438], ["M9", 213.291, 73.688], ["M9", 213.291, 79.938], ["M9", 219.541, 67.438], ["M9", 219.541, 73.688], ["M9", 219.541, 79.938], ["M9", 207.041, 167.438], ["M9", 207.041, 173.688], ["M9", 207.041, 179.938], ["M9", 213.291, 167.438], ["M9", 213.291, 173.688], ["M9", 213.291, 179.938], ["M9", 219.541, 167.438], ["M9", 219.541, 173.688], ["M9", 219.541, 179.938], ["M9", 207.041, 267.438], ["M9", 207.041, 273.688], ["M9", 207.041, 279.938], ["M9", 213.291, 267.438], ["M9", 213.291, 273.688], ["M9", 213.291, 279.938], ["M9", 219.541, 267.438], ["M9", 219.541, 273.688], ["M9", 219.541, 279.938], ["M9", 257.041, 17.438], ["M9", 257.041, 23.688], ["M9", 257.041, 29.938], ["M9", 263.291, 17.438], ["M9", 263.291, 23.688], ["M9", 263.291, 29.938], ["M9", 257.041, 117.438], ["M9", 257.041, 123.688], ["M9", 257.041, 129.938], ["M9", 263.291, 117.438], ["M9", 263.291, 123.688], ["M9", 263.291, 129.938], ["M9", 257.041, 217.438], ["M9", 257.041, 223.688], ["M9", 257.041, 229.938], ["M9", 263.291, 217.438], ["M9", 263.291, 223.688], ["M9", 263.291, 229.938], ["M9", 257.041, 317.438], ["M9", 257.041, 323.688], ["M9", 257.041, 329.938], ["M9", 263.291, 317.438], ["M9", 263.291, 323.688], ["M9", 263.291, 329.938]]
