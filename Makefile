@@ -10,6 +10,16 @@ OPENROAD := openroad -no_init -no_splash -exit -threads 4
 # Keep a stage's full log and show its progress lines and errors
 run_logged = echo "-- $(notdir $(2))"; $(1) 2>&1 | tee $(2) | { grep --line-buffered -E "^== |ERROR|^Error" || true; }
 
+# Kit views for streaming out
+kit := $(FLOW_HOME)/platforms/asap7
+kit_lefs := $(kit)/lef/asap7_tech_1x_201209.lef $(foreach vt,R L SL,$(kit)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+  $(kit)/lef/fakeram_256x128.lef $(kit)/lef/fakeregfile_128x64.lef
+kit_gds := $(foreach vt,R L SL,$(kit)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+PYTHON_EXE ?= /opt/eda/bin/python3
+
+# Detailed routing runs on ten threads
+ROUTER := THREADS=10 openroad -no_init -no_splash -exit -threads 10
+
 # Slice
 slice_design := l2p_slice
 slice_build ?= build/l2p_slice
@@ -17,6 +27,8 @@ slice_rtl ?= $(wildcard rtl/common/*.sv) $(wildcard rtl/slice/*.sv)
 slice_sdc := flow/sdc/l2p_slice.sdc
 slice_blocks :=
 slice_scan_clocks := clk
+slice_block_lefs :=
+slice_block_gds :=
 
 .PHONY: all FORCE
 .DELETE_ON_ERROR:
@@ -67,7 +79,40 @@ $$($(1)_build)/3_2_scan.odb: $$($(1)_build)/3_1_gplace.odb $$($(1)_stamps)/flow/
 $$($(1)_build)/3_place.odb: $$($(1)_build)/3_2_scan.odb $$($(1)_stamps)/flow/place.tcl.md5 $$($(1)_common) $$($(1)_constraints)
 	@$$(call run_logged,$$($(1)_env) PLACE_STEP=detail $$(OPENROAD) flow/place.tcl,$$($(1)_build)/logs/3_3_place.log)
 
-.PHONY: $(1)-synth $(1)-floorplan $(1)-pdn $(1)-scan $(1)-gplace $(1)-stitch $(1)-place
+$$($(1)_build)/4_cts.odb: $$($(1)_build)/3_place.odb $$($(1)_stamps)/flow/cts.tcl.md5 $$($(1)_common) $$($(1)_constraints)
+	@$$(call run_logged,$$($(1)_env) $$(OPENROAD) flow/cts.tcl,$$($(1)_build)/logs/4_cts.log)
+
+$(1)_routing := $$($(1)_stamps)/flow/routing.tcl.md5
+$(1)_route_check := $$($(1)_stamps)/flow/route_check.tcl.md5
+
+$$($(1)_build)/5_1_grt.odb: $$($(1)_build)/4_cts.odb $$($(1)_stamps)/flow/global_route.tcl.md5 $$($(1)_routing) $$($(1)_common) $$($(1)_constraints)
+	@$$(call run_logged,$$($(1)_env) $$(OPENROAD) flow/global_route.tcl,$$($(1)_build)/logs/5_1_grt.log)
+
+$$($(1)_build)/5_2_route.odb: $$($(1)_build)/5_1_grt.odb $$($(1)_stamps)/flow/detail_route.tcl.md5 $$($(1)_routing) $$($(1)_route_check) $$($(1)_common) $$($(1)_constraints)
+	@$$(call run_logged,$$($(1)_env) $$(ROUTER) flow/detail_route.tcl,$$($(1)_build)/logs/5_2_route.log)
+
+$$($(1)_build)/5_3_eco.odb: $$($(1)_build)/5_2_route.odb $$($(1)_stamps)/flow/eco.tcl.md5 $$($(1)_routing) $$($(1)_route_check) $$($(1)_common) $$($(1)_constraints)
+	@$$(call run_logged,$$($(1)_env) $$(ROUTER) flow/eco.tcl,$$($(1)_build)/logs/5_3_eco.log)
+
+$$($(1)_build)/6_final.odb: $$($(1)_build)/5_3_eco.odb $$($(1)_stamps)/flow/final.tcl.md5 $$($(1)_route_check) $$($(1)_common) $$($(1)_constraints)
+	@$$(call run_logged,$$($(1)_env) SOURCE_DB=$$< $$(OPENROAD) flow/final.tcl,$$($(1)_build)/logs/6_final.log)
+
+# Stream out through the kit's KLayout technology, with the LEF paths counted
+# from the build folder where the DEF lies
+$$($(1)_build)/6_final.gds: $$($(1)_build)/6_final.odb
+	@$$(PYTHON_EXE) $$(FLOW_HOME)/util/generate_klayout_tech.py --template $$(kit)/KLayout/asap7.lyt \
+	  --output $$($(1)_build)/klayout.lyt --reference-dir $$($(1)_build) \
+	  --lef-files $$(kit_lefs) $$($(1)_block_lefs)
+	@$$(call run_logged,GDS_ALLOW_EMPTY='fake(ram|regfile).*' klayout -zz -rd design_name=$$($(1)_design) \
+	  -rd in_def=$$($(1)_build)/6_final.def -rd in_files="$$(kit_gds) $$($(1)_block_gds)" -rd seal_file= \
+	  -rd out_file=$$@ -rd tech_file=$$($(1)_build)/klayout.lyt -rd layer_map= \
+	  -r $$(FLOW_HOME)/util/def2stream.py,$$($(1)_build)/logs/6_gds.log)
+
+.PHONY: $(1)-synth $(1)-floorplan $(1)-pdn $(1)-scan $(1)-gplace $(1)-stitch $(1)-place $(1)-cts $(1)-grt $(1)-route $(1)-final
+$(1)-cts: $$($(1)_build)/4_cts.odb
+$(1)-grt: $$($(1)_build)/5_1_grt.odb
+$(1)-route: $$($(1)_build)/5_2_route.odb
+$(1)-final: $$($(1)_build)/6_final.gds
 $(1)-synth: $$($(1)_build)/1_synth.done
 $(1)-floorplan: $$($(1)_build)/2_1_floorplan.odb
 $(1)-pdn: $$($(1)_build)/2_2_pdn.odb
@@ -79,15 +124,16 @@ endef
 
 $(eval $(call level_flow,slice))
 
-# Views of the placed slice for the top: an abstract LEF and one Liberty
-# file a corner, each corner in a session of its own
-slice_abstract_source ?= $(slice_build)/3_place.odb
+# Views of the finished slice for the top: an abstract LEF and one Liberty
+# file a corner, each corner in a session of its own, timed on the extracted
+# wires and the built tree
+slice_abstract_source ?= $(slice_build)/6_final.odb
 .PHONY: slice-abstract
 slice-abstract: $(slice_build)/abstract/l2p_slice.lef
-$(slice_build)/abstract/l2p_slice.lef: $(slice_abstract_source) flow/abstract.tcl flow/common.tcl $(slice_sdc)
+$(slice_build)/abstract/l2p_slice.lef: $(slice_abstract_source) $(slice_stamps)/flow/abstract.tcl.md5 $(slice_common) $(slice_constraints)
 	@mkdir -p $(@D)
 	@for corner in slow typical fast; do \
-	  $(call run_logged,$(slice_env) CORNER=$$corner SOURCE_DB=$(slice_abstract_source) $(OPENROAD) flow/abstract.tcl,$(slice_build)/logs/abstract_$$corner.log); \
+	  $(call run_logged,$(slice_env) CORNER=$$corner CLOCK_TREE_BUILT=1 SOURCE_DB=$(slice_abstract_source) $(OPENROAD) flow/abstract.tcl,$(slice_build)/logs/abstract_$$corner.log); \
 	done
 
 # Top, on the slice's views
@@ -97,10 +143,22 @@ top_rtl ?= $(wildcard rtl/common/*.sv) rtl/top/l2p_top_pkg.sv $(filter-out %_pkg
 top_sdc := flow/sdc/l2p_top.sdc
 top_blocks := l2p_slice
 top_scan_clocks := clk pclk
+top_block_lefs := $(slice_build)/abstract/l2p_slice.lef
+top_block_gds := $(slice_build)/6_final.gds
 
 $(eval $(call level_flow,top))
 
-$(top_build)/1_synth.done: $(slice_build)/abstract/l2p_slice.lef
+# Every stage of the top reads the slice's views, so each reruns when their
+# content changes
+slice_views := $(slice_build)/abstract/l2p_slice.lef $(foreach corner,slow typical fast,$(slice_build)/abstract/l2p_slice_$(corner).lib)
+$(top_stamps)/views.md5: $(slice_build)/abstract/l2p_slice.lef
+	@mkdir -p $(@D)
+	@md5sum $(slice_views) | cmp -s - $@ || md5sum $(slice_views) > $@
+$(top_build)/1_synth.done $(top_build)/2_1_floorplan.odb $(top_build)/2_2_pdn.odb $(top_build)/2_3_scan_swap.odb \
+  $(top_build)/3_1_gplace.odb $(top_build)/3_2_scan.odb $(top_build)/3_place.odb $(top_build)/4_cts.odb: $(top_stamps)/views.md5
+
+# The project's own checks on the final layouts
+include scripts/static.mk
 
 # Floorplan and scan targets of the placed slice
 check_database ?= $(slice_build)/3_place.odb
@@ -139,8 +197,51 @@ ci-early-top: top-synth
 	$(SIGNOFF) signoff/l2p_top.toml --early $(top_build)/1_synth.v --out $(signoff_out)/ci_early_top
 
 # The test command: both levels' function checks, the slice flow through
-# stitching with its floorplan check, and the early sign-off of both levels
+# stitching with its floorplan check, and the early sign-off of both levels.
+# The top's synthesis reads the slice's views, which CI takes from the
+# stitched slice, since only their pins matter to synthesis.
 ci:
 	$(MAKE) -j 3 ci-function-slice ci-function-top ci-early-slice
-	$(MAKE) ci-early-top
+	$(MAKE) ci-early-top slice_abstract_source=$(slice_build)/3_2_scan.odb
 	@echo "ci: 6 passed, 0 failed"
+
+# Views of the top for chip integration, each corner in a session of its own
+.PHONY: top-abstract
+top-abstract: $(top_build)/abstract/l2p_top.lef
+$(top_build)/abstract/l2p_top.lef: $(top_build)/6_final.odb $(top_stamps)/flow/abstract.tcl.md5 $(top_common) $(top_constraints)
+	@mkdir -p $(@D)
+	@for corner in slow typical fast; do \
+	  $(call run_logged,$(top_env) CORNER=$$corner CLOCK_TREE_BUILT=1 SOURCE_DB=$< $(OPENROAD) flow/abstract.tcl,$(top_build)/logs/abstract_$$corner.log); \
+	done
+
+# Hand-off: GDS, LEF, Liberty a corner, netlist, parasitics a corner and the
+# constraints of every mode, for each level
+handoff_dir := build/handoff
+modes := func shift capture mbist
+.PHONY: handoff
+handoff: $(handoff_dir)/l2p_slice/l2p_slice.gds $(handoff_dir)/l2p_top/l2p_top.gds
+
+define handoff_level
+$(handoff_dir)/$(2)/$(2).gds: $$($(1)_build)/6_final.gds $$($(1)_build)/abstract/$(2).lef flow/handoff.tcl
+	@rm -rf $$(@D) && mkdir -p $$(@D)
+	@for mode in $(modes); do \
+	  $$(call run_logged,$$($(1)_env) MODE=$$$$mode HANDOFF_DIR=$$(@D) $$(OPENROAD) flow/handoff.tcl,$$($(1)_build)/logs/handoff_$$$$mode.log); \
+	done
+	cp $$($(1)_build)/abstract/$(2).lef $$($(1)_build)/abstract/$(2)_*.lib $$(@D)/
+	cp $$($(1)_build)/6_final.v $$(@D)/$(2).v
+	for corner in slow typical fast; do cp $$($(1)_build)/parasitics/$$$$corner.spef $$(@D)/$(2)_$$$$corner.spef; done
+	cp $$< $$@
+endef
+$(eval $(call handoff_level,slice,l2p_slice))
+$(eval $(call handoff_level,top,l2p_top))
+
+# Sign-off of both levels from committed files: every stage to GDS, the
+# views, then signoff in every mode and the project's own checks
+.PHONY: signoff signoff-slice signoff-top
+signoff-slice: $(slice_build)/6_final.gds
+	$(SIGNOFF) signoff/l2p_slice.toml --out $(signoff_out)/l2p_slice
+
+signoff-top: $(top_build)/6_final.gds signoff-slice
+	$(SIGNOFF) signoff/l2p_top.toml --out $(signoff_out)/l2p_top
+
+signoff: signoff-top handoff

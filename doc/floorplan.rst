@@ -68,9 +68,13 @@ a little above the slice's 53% because the spine holds no macro channels, and
 not much above it because the spine also carries every bus between the
 slices, the trackers and the ports.
 
-The channel between the north and south slices is at most 10 um. It is cut to
-the largest value that keeps the north slices on the top's M6 track grid, so
-that the tracks that a west slice leaves free are also tracks of the top.
+The channel between the north and south slices is at most 10 um. Both rows
+of slices sit on a 0.192 um grid in y, the least common multiple of the M4
+and M6 track pitches, and the channel is cut to the largest value that keeps
+the north row on that grid. The slices' M4 clock and reset pins are then on
+the top's M4 tracks, and the tracks that a west slice leaves free on M6 are
+also tracks of the top. On the M6 grid alone the south slices' clock pins
+were off the M4 tracks, and the router found no access point for them.
 
 .. list-table:: Top die
    :header-rows: 1

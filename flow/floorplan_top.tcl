@@ -69,16 +69,19 @@ set edge_margin 5.0
 set channel_limit 10.0
 set site_width 0.054
 set row_height 0.27
-set place_grid [microns [[[ord::get_db_tech] findLayer M6] getPitch]]
+# Slices sit on a grid of 0.192 um in y, the least common multiple of the
+# M4 and M6 track pitches, so that their M4 clock and reset pins and their
+# M6 bus tracks lie on the top's tracks
+set place_grid 0.192
 set planned_area [expr {($cell_area + $scan_area) * $growth + $hold_area}]
 set tracker_keepout [expr {4 * ($tracker_width + $tracker_gap + $tracker_halo) * ($tracker_height + 2 * $tracker_halo)}]
 set spine_height [expr {2 * $slice_height + $channel_limit}]
 set spine_width [expr {max(46.0, ($planned_area / $target_utilization + $tracker_keepout) / $spine_height)}]
 
 # Size the die around two columns of slices and the spine. Both rows of
-# slices sit on the top's M6 track grid, so that the tracks that a slice
-# leaves free are tracks of the top as well, and the channel between them
-# is cut just below 10 um to keep the north row on that grid.
+# slices sit on the track grid, so that the tracks that a slice leaves free
+# are tracks of the top as well, and the channel between them is cut just
+# below 10 um to keep the north row on that grid.
 set south_y [snap $edge_margin $place_grid]
 set north_y [expr {floor(($south_y + $slice_height + $channel_limit) / $place_grid) * $place_grid}]
 set channel [expr {$north_y - $south_y - $slice_height}]

@@ -187,9 +187,11 @@ constrain_ports $tck_edge 8000 {tms tdi} tdo
 # registers' resets from the tester. They keep the same bound there, since
 # each also forces readys and valids low through a gate, and no port budget
 # leaves room for a path from pin to pin.
+# Their input delays name the clock alone, without the mean arrival of
+# the registers as reference, since the bound counts from the pin.
 set resets [get_ports {rst_n presetn}]
-set_input_delay {*}$clk_edge 0 [get_ports rst_n]
-set_input_delay {*}$pclk_edge 0 [get_ports presetn]
+set_input_delay -clock clk 0 [get_ports rst_n]
+set_input_delay -clock pclk 0 [get_ports presetn]
 set_max_delay -ignore_clock_latency 1000 -from $resets
 set_false_path -hold -from $resets
 
@@ -214,7 +216,7 @@ bound_forced_ports $resets
 # trst_n clears the TAP asynchronously in every mode, and TMS is held high
 # while it is released, so its paths are bounded to one clk period with no
 # hold check
-set_input_delay {*}$tck_edge 0 [get_ports trst_n]
+set_input_delay -clock tck 0 [get_ports trst_n]
 set_max_delay -ignore_clock_latency 1000 -from [get_ports trst_n]
 set_false_path -hold -from [get_ports trst_n]
 
@@ -244,12 +246,26 @@ set_false_path -hold -from [get_clocks clk] -to $status_captures
 if {$sdc_mode eq "flow"} {
   # The flow times shift paths at the functional clock for their hold.
   # scan_en changes only in shift, at a tenth of that rate, and capture holds
-  # it low, so its setup into the clk registers is given ten cycles here. The
-  # pclk registers keep their own period.
+  # it low, so its setup into the clk registers is given ten cycles here.
   set scan_enable [get_ports scan_en]
   set clk_registers [get_clocks clk]
   set_multicycle_path 10 -setup -from $scan_enable -to $clk_registers
   set_multicycle_path 9 -hold -from $scan_enable -to $clk_registers
+
+  # Its paths into the pclk registers are not timed here. Every sign-off
+  # mode holds scan_en by case analysis, and in the flow it reaches the pclk
+  # registers only at their scan enables, whose shift paths are timed from
+  # the scan flops.
+  set_false_path -from $scan_enable -to [get_clocks pclk]
+
+  # A chain passes from a clk lockup latch into the pclk segment. The flow
+  # runs clk at 1 ns, so that hop would get half a clk cycle here, while in
+  # shift both clocks run at 10 ns and the shift mode times it. Its hold
+  # stays checked.
+  set lockups [get_cells -quiet scan_lockup_*]
+  if {[llength $lockups]} {
+    set_false_path -setup -from $lockups -to [get_clocks pclk]
+  }
 
   # test_mode is a static level from the TAP, asynchronous to clk and pclk,
   # held by case analysis in every sign-off mode

@@ -1,0 +1,38 @@
+# Global routing
+
+source [file join [file dirname [info script]] common.tcl]
+source [file join [file dirname [info script]] routing.tcl]
+
+open_routing_stage $build_dir/4_cts.odb
+
+# Route globally, then repair on the routed estimates
+pin_access
+global_route -congestion_iterations 100 -congestion_report_file $reports/5_1_congestion.rpt -verbose
+estimate_parasitics -global_routing
+repair_design
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $reports/5_1_congestion_repair.rpt
+
+# Repair setup only. Hold repair on global-route parasitics places about
+# one buffer in ten seconds here, so hold waits for the extracted wires of
+# the ECO stage.
+estimate_parasitics -global_routing
+repair_timing -setup -skip_last_gasp -repair_tns 100
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $reports/5_1_congestion_timing.rpt
+
+# Fill the rows before detailed routing, so that the router sees the
+# decap cells' shapes. The kit has no antenna rules.
+set_placement_padding -global -left 0 -right 0
+check_placement -verbose
+filler_placement $fill_cells
+global_connect
+check_supply_pins
+estimate_parasitics -global_routing
+check_timing_setup
+report_stage 5_1_grt
+
+write_db $build_dir/5_1_grt.odb
+stage_log "global route written"

@@ -1,0 +1,46 @@
+# Routing settings shared by the routing and ECO stages
+
+if {[info exists ::env(THREADS)]} {
+  set thread_count $::env(THREADS)
+}
+set reports $build_dir/reports
+
+# Layers: the slice routes up to M6, the top up to M7 under its M8 and M9 mesh
+if {[llength [blocks]]} {
+  set top_layer M7
+} else {
+  set top_layer M6
+}
+
+set fill_cells {}
+foreach flavor {R L SL} {
+  foreach name {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+    lappend fill_cells ${name}_ASAP7_75t_$flavor
+  }
+}
+
+proc open_routing_stage {odb} {
+  global top_layer
+  open_stage $odb {slow fast}
+  set ::clock_tree_built 1
+  read_constraints $::env(SDC_FILE)
+  set_flow_rc
+  set_routing_layers -signal M2-$top_layer -clock M2-$top_layer
+  set_global_routing_layer_adjustment M2-$top_layer 0.25
+  set_global_routing_layer_adjustment M2 0.5
+}
+
+proc report_stage {name} {
+  global reports
+  report_worst_slack -max -digits 1 > $reports/${name}_wns.txt
+  report_tns -digits 1 >> $reports/${name}_wns.txt
+  report_worst_slack -min -digits 1 >> $reports/${name}_wns.txt
+  report_tns -min -digits 1 >> $reports/${name}_wns.txt
+  report_checks -path_delay max -group_path_count 20 -endpoint_path_count 1 -format end -digits 1 > $reports/${name}_paths.txt
+  report_checks -path_delay min -group_path_count 20 -endpoint_path_count 1 -format end -digits 1 >> $reports/${name}_paths.txt
+  report_checks -path_delay max -group_path_count 3 -format full_clock_expanded -fields {fanout capacitance slew} -digits 1 >> $reports/${name}_paths.txt
+  report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/${name}_electrical.txt
+  tee -quiet -file $reports/${name}_area.txt {report_design_area}
+  puts [exec cat $reports/${name}_wns.txt]
+  puts [exec cat $reports/${name}_area.txt]
+}
