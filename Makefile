@@ -155,10 +155,12 @@ $(top_stamps)/views.md5: $(slice_build)/abstract/l2p_slice.lef
 	@mkdir -p $(@D)
 	@md5sum $(slice_views) | cmp -s - $@ || md5sum $(slice_views) > $@
 $(top_build)/1_synth.done $(top_build)/2_1_floorplan.odb $(top_build)/2_2_pdn.odb $(top_build)/2_3_scan_swap.odb \
-  $(top_build)/3_1_gplace.odb $(top_build)/3_2_scan.odb $(top_build)/3_place.odb $(top_build)/4_cts.odb: $(top_stamps)/views.md5
+  $(top_build)/3_1_gplace.odb $(top_build)/3_2_scan.odb $(top_build)/3_place.odb $(top_build)/4_cts.odb \
+  $(top_build)/5_1_grt.odb $(top_build)/5_2_route.odb $(top_build)/5_3_eco.odb $(top_build)/6_final.odb: $(top_stamps)/views.md5
 
 # The project's own checks on the final layouts
 include scripts/static.mk
+include scripts/gatesim.mk
 
 # Floorplan and scan targets of the placed slice
 check_database ?= $(slice_build)/3_place.odb

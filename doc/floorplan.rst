@@ -327,6 +327,36 @@ M9 via of a bump's net under its pad. It also runs the drop analysis with the
 bumps as sources and the loads above, and it stops if the worse rail drops
 more than 2.5%.
 
+Clock trees
+-----------
+
+Each level's tree is built on LVT buffers from BUFx4 to BUFx16f, with the
+clock wires estimated on M5, whose resistance is about a third of the kit's
+average. The SRAM clock pins are taken off the clock net before the tree is
+built, because the tree builder would put them on a macro tree of their own,
+clocked well ahead of the registers around them. After the tree each SRAM
+gets a BUFx8 of its own beside its clock pin, fed from the net above the
+nearest ungated leaf buffer, so that it is clocked a little ahead of its
+registers. That helps its 50 ps input hold and its read path.
+
+A slice's registers lie one slice tree behind its clock pin, about 310 ps at
+SS. The top therefore takes the slices' clock pins off its clock net too, and
+after its tree feeds each of them from a BUFx16f beside the pin, driven from
+the net ahead of the root buffer. The top's own registers end up near the
+mean arrival of the slices' registers.
+
+The tree builder balances the registers behind clock gates against the
+ungated ones coarsely. In the slice it put seven delay buffers ahead of the
+ungated registers, which then arrived 40 to 60 ps after most gated ones. A
+scan link from Q to SI between the two groups needs a hold buffer, so the
+clock-tree stage repairs hold with up to 40% of the cells as buffers (6,621
+in the slice, run 010). Reordering the chains by clock leaf after the tree
+would save most of them, and is not done.
+
+After the tree each stage reads the constraints again with the tree built,
+so that the port budgets count from the registers' mean arrival at every
+corner.
+
 Results
 -------
 
