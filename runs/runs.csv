@@ -8,3 +8,7 @@ run,name,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells
 007,top-first-place,place,-5.4,-10.5,13.1,,,76771,35113
 008,slice-depth-and-way-hit,place,95.4,0.0,6.4,,,8460,26260
 009,top-place-on-final-slice,place,2.5,0.0,13.1,,,77275,34693
+010,slice-clock-tree,cts,23.2,0.0,-14.6,,,9130,
+011,slice-route,route,37.2,0.0,-55.1,0,0,9136,
+012,top-global-route,grt,-11.8,-14.7,-52.4,0,,78238,
+013,slice-final,final,15.6,0.0,-19.0,0,,,
