@@ -17,11 +17,13 @@ kit_lefs := $(kit)/lef/asap7_tech_1x_201209.lef $(foreach vt,R L SL,$(kit)/lef/a
 kit_gds := $(foreach vt,R L SL,$(kit)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 PYTHON_EXE ?= /opt/eda/bin/python3
 
-# Detailed routing runs on ten threads
-ROUTER := THREADS=10 openroad -no_init -no_splash -exit -threads 10
+# Detailed routing and the ECO run on a fixed thread count a level: ten for
+# the slice, and five for the top, whose routing overlaps the slice's ECO
+router = THREADS=$(1) openroad -no_init -no_splash -exit -threads $(1)
 
 # Slice
 slice_design := l2p_slice
+slice_route_threads := 10
 slice_build ?= build/l2p_slice
 slice_rtl ?= $(wildcard rtl/common/*.sv) $(wildcard rtl/slice/*.sv)
 slice_sdc := flow/sdc/l2p_slice.sdc
@@ -89,10 +91,11 @@ $$($(1)_build)/5_1_grt.odb: $$($(1)_build)/4_cts.odb $$($(1)_stamps)/flow/global
 	@$$(call run_logged,$$($(1)_env) $$(OPENROAD) flow/global_route.tcl,$$($(1)_build)/logs/5_1_grt.log)
 
 $$($(1)_build)/5_2_route.odb: $$($(1)_build)/5_1_grt.odb $$($(1)_stamps)/flow/detail_route.tcl.md5 $$($(1)_routing) $$($(1)_route_check) $$($(1)_common) $$($(1)_constraints)
-	@$$(call run_logged,$$($(1)_env) $$(ROUTER) flow/detail_route.tcl,$$($(1)_build)/logs/5_2_route.log)
+	@$$(call run_logged,$$($(1)_env) $$(call router,$$($(1)_route_threads)) flow/detail_route.tcl,$$($(1)_build)/logs/5_2_route.log)
 
 $$($(1)_build)/5_3_eco.odb: $$($(1)_build)/5_2_route.odb $$($(1)_stamps)/flow/eco.tcl.md5 $$($(1)_routing) $$($(1)_route_check) $$($(1)_common) $$($(1)_constraints)
-	@$$(call run_logged,$$($(1)_env) $$(ROUTER) flow/eco.tcl,$$($(1)_build)/logs/5_3_eco.log)
+	@$$(call run_logged,$$($(1)_env) ECO_SOURCE=5_2_route ECO_TARGET=5_3_eco_1 $$(call router,$$($(1)_route_threads)) flow/eco.tcl,$$($(1)_build)/logs/5_3_eco_1.log)
+	@$$(call run_logged,$$($(1)_env) ECO_SOURCE=5_3_eco_1 ECO_TARGET=5_3_eco $$(call router,$$($(1)_route_threads)) flow/eco.tcl,$$($(1)_build)/logs/5_3_eco.log)
 
 $$($(1)_build)/6_final.odb: $$($(1)_build)/5_3_eco.odb $$($(1)_stamps)/flow/final.tcl.md5 $$($(1)_route_check) $$($(1)_common) $$($(1)_constraints)
 	@$$(call run_logged,$$($(1)_env) SOURCE_DB=$$< $$(OPENROAD) flow/final.tcl,$$($(1)_build)/logs/6_final.log)
@@ -124,20 +127,30 @@ endef
 
 $(eval $(call level_flow,slice))
 
-# Views of the finished slice for the top: an abstract LEF and one Liberty
-# file a corner, each corner in a session of its own, timed on the extracted
-# wires and the built tree
-slice_abstract_source ?= $(slice_build)/6_final.odb
-.PHONY: slice-abstract
-slice-abstract: $(slice_build)/abstract/l2p_slice.lef
-$(slice_build)/abstract/l2p_slice.lef: $(slice_abstract_source) $(slice_stamps)/flow/abstract.tcl.md5 $(slice_common) $(slice_constraints)
-	@mkdir -p $(@D)
+# Views of the slice for the top: an abstract LEF and one Liberty file a
+# corner, each corner in a session of its own. The top is placed, given its
+# tree and routed against the views of the slice's clock-tree stage, so that
+# both levels run side by side. Its ECO and final stage time against the
+# views of the routed slice, on its extracted wires.
+define slice_views_rule
+$(slice_build)/$(1)/l2p_slice.lef: $(2) $(slice_stamps)/flow/abstract.tcl.md5 $(slice_common) $(slice_constraints)
+	@mkdir -p $$(@D)
 	@for corner in slow typical fast; do \
-	  $(call run_logged,$(slice_env) CORNER=$$corner CLOCK_TREE_BUILT=1 SOURCE_DB=$(slice_abstract_source) $(OPENROAD) flow/abstract.tcl,$(slice_build)/logs/abstract_$$corner.log); \
+	  $$(call run_logged,$(slice_env) VIEW_NAME=$(1) EXTRACTED=$(3) CORNER=$$$$corner CLOCK_TREE_BUILT=1 SOURCE_DB=$(2) $(OPENROAD) flow/abstract.tcl,$(slice_build)/logs/$(1)_$$$$corner.log); \
 	done
+endef
+slice_abstract_source ?= $(slice_build)/6_final.odb
+slice_cts_views_source ?= $(slice_build)/4_cts.odb
+slice_abstract_extracted ?= 1
+$(eval $(call slice_views_rule,abstract,$(slice_abstract_source),$(slice_abstract_extracted)))
+$(eval $(call slice_views_rule,abstract_cts,$(slice_cts_views_source),0))
+.PHONY: slice-abstract slice-cts-views
+slice-abstract: $(slice_build)/abstract/l2p_slice.lef
+slice-cts-views: $(slice_build)/abstract_cts/l2p_slice.lef
 
 # Top, on the slice's views
 top_design := l2p_top
+top_route_threads := 5
 top_build ?= build/l2p_top
 top_rtl ?= $(wildcard rtl/common/*.sv) rtl/top/l2p_top_pkg.sv $(filter-out %_pkg.sv,$(wildcard rtl/top/*.sv))
 top_sdc := flow/sdc/l2p_top.sdc
@@ -148,15 +161,23 @@ top_block_gds := $(slice_build)/6_final.gds
 
 $(eval $(call level_flow,top))
 
-# Every stage of the top reads the slice's views, so each reruns when their
-# content changes
-slice_views := $(slice_build)/abstract/l2p_slice.lef $(foreach corner,slow typical fast,$(slice_build)/abstract/l2p_slice_$(corner).lib)
-$(top_stamps)/views.md5: $(slice_build)/abstract/l2p_slice.lef
+# Each stage of the top reruns when the content of the views it reads
+# changes. The two LEFs must match, since the top is routed on the first.
+slice_view_files = $(slice_build)/$(1)/l2p_slice.lef $(foreach corner,slow typical fast,$(slice_build)/$(1)/l2p_slice_$(corner).lib)
+$(top_stamps)/views_cts.md5: $(slice_build)/abstract_cts/l2p_slice.lef
 	@mkdir -p $(@D)
-	@md5sum $(slice_views) | cmp -s - $@ || md5sum $(slice_views) > $@
-$(top_build)/1_synth.done $(top_build)/2_1_floorplan.odb $(top_build)/2_2_pdn.odb $(top_build)/2_3_scan_swap.odb \
-  $(top_build)/3_1_gplace.odb $(top_build)/3_2_scan.odb $(top_build)/3_place.odb $(top_build)/4_cts.odb \
-  $(top_build)/5_1_grt.odb $(top_build)/5_2_route.odb $(top_build)/5_3_eco.odb $(top_build)/6_final.odb: $(top_stamps)/views.md5
+	@md5sum $(call slice_view_files,abstract_cts) | cmp -s - $@ || md5sum $(call slice_view_files,abstract_cts) > $@
+$(top_stamps)/views.md5: $(slice_build)/abstract/l2p_slice.lef $(slice_build)/abstract_cts/l2p_slice.lef
+	@mkdir -p $(@D)
+	@cmp $(slice_build)/abstract/l2p_slice.lef $(slice_build)/abstract_cts/l2p_slice.lef || \
+	  { echo "the routed slice's LEF differs from the one the top was routed on"; exit 1; }
+	@md5sum $(call slice_view_files,abstract) | cmp -s - $@ || md5sum $(call slice_view_files,abstract) > $@
+top_early_stages := $(addprefix $(top_build)/,1_synth.done 2_1_floorplan.odb 2_2_pdn.odb 2_3_scan_swap.odb \
+  3_1_gplace.odb 3_2_scan.odb 3_place.odb 4_cts.odb 5_1_grt.odb 5_2_route.odb)
+$(top_early_stages): private export BLOCK_VIEWS := abstract_cts
+$(top_early_stages): $(top_stamps)/views_cts.md5
+$(top_build)/5_3_eco.odb $(top_build)/6_final.odb: private export BLOCK_VIEWS := abstract
+$(top_build)/5_3_eco.odb $(top_build)/6_final.odb: $(top_stamps)/views.md5
 
 # The project's own checks on the final layouts
 include scripts/static.mk
@@ -204,7 +225,7 @@ ci-early-top: top-synth
 # stitched slice, since only their pins matter to synthesis.
 ci:
 	$(MAKE) -j 3 ci-function-slice ci-function-top ci-early-slice
-	$(MAKE) ci-early-top slice_abstract_source=$(slice_build)/3_2_scan.odb
+	$(MAKE) ci-early-top slice_cts_views_source=$(slice_build)/3_2_scan.odb
 	@echo "ci: 6 passed, 0 failed"
 
 # Views of the top for chip integration, each corner in a session of its own
@@ -213,7 +234,7 @@ top-abstract: $(top_build)/abstract/l2p_top.lef
 $(top_build)/abstract/l2p_top.lef: $(top_build)/6_final.odb $(top_stamps)/flow/abstract.tcl.md5 $(top_common) $(top_constraints)
 	@mkdir -p $(@D)
 	@for corner in slow typical fast; do \
-	  $(call run_logged,$(top_env) CORNER=$$corner CLOCK_TREE_BUILT=1 SOURCE_DB=$< $(OPENROAD) flow/abstract.tcl,$(top_build)/logs/abstract_$$corner.log); \
+	  $(call run_logged,$(top_env) VIEW_NAME=abstract EXTRACTED=1 CORNER=$$corner CLOCK_TREE_BUILT=1 SOURCE_DB=$< $(OPENROAD) flow/abstract.tcl,$(top_build)/logs/abstract_$$corner.log); \
 	done
 
 # Hand-off: GDS, LEF, Liberty a corner, netlist, parasitics a corner and the

@@ -2,7 +2,7 @@
 
 source [file join [file dirname [info script]] common.tcl]
 set corner $::env(CORNER)
-set view_dir $build_dir/abstract
+set view_dir $build_dir/$::env(VIEW_NAME)
 file mkdir $view_dir
 
 set_thread_count $thread_count
@@ -19,9 +19,9 @@ if {[info exists ::env(CLOCK_TREE_BUILT)] && $::env(CLOCK_TREE_BUILT)} {
 read_constraints $::env(SDC_FILE)
 set_flow_rc
 
-# Take extracted parasitics where they exist, else placement estimates
-set spef $build_dir/parasitics/$corner.spef
-if {[file exists $spef]} {
+# Take the final extraction for a routed source, else placement estimates
+if {$::env(EXTRACTED)} {
+  set spef $build_dir/parasitics/$corner.spef
   read_spef $spef
   puts "parasitics from $spef"
 } else {

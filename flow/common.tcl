@@ -66,12 +66,17 @@ proc lef_files {} {
   return $files
 }
 
-# Hardened blocks listed in BLOCKS come from their own build folders
+# Hardened blocks listed in BLOCKS come from their own build folders, from
+# the views that BLOCK_VIEWS names (the routed block's by default)
 proc block_view {block kind {corner ""}} {
-  if {$kind eq "lef"} {
-    return build/$block/abstract/$block.lef
+  set views abstract
+  if {[info exists ::env(BLOCK_VIEWS)] && $::env(BLOCK_VIEWS) ne ""} {
+    set views $::env(BLOCK_VIEWS)
   }
-  return build/$block/abstract/${block}_$corner.lib
+  if {$kind eq "lef"} {
+    return build/$block/$views/$block.lef
+  }
+  return build/$block/$views/${block}_$corner.lib
 }
 
 proc blocks {} {

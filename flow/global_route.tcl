@@ -5,6 +5,13 @@ source [file join [file dirname [info script]] routing.tcl]
 
 open_routing_stage $build_dir/4_cts.odb
 
+# Repair hold once more on placement estimates before routing. The clock
+# tree's own session times the new clock nets differently, and a fresh
+# session found 203 hold misses (down to -17 ps) that it had passed.
+estimate_parasitics -placement
+repair_timing -hold -hold_margin 5 -max_buffer_percent 40
+detailed_placement
+
 # Route globally, then repair on the routed estimates
 pin_access
 global_route -congestion_iterations 100 -congestion_report_file $reports/5_1_congestion.rpt -verbose

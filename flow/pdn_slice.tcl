@@ -15,11 +15,13 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # supply pins, where the top lands its M7 straps. The slice may drop 0.5% of
 # 0.63 V (3.2 mV), and its worst load is MBIST, each macro at 1.25 times
 # 6 mW, or 12 mA into its M4 pins. M6 straps every 10.8 um leave most M6
-# tracks to signals.
+# tracks to signals. M5 straps every 2.7 um keep the M2 rails short: at
+# 5.4 um the rails beside the clock gates dropped 1.4% at placement, and at
+# 2.7 um 0.8%.
 define_pdn_grid -name core -voltage_domains CORE -pins M6
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -offset 0.3
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 10.8 -offset 0.513
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}

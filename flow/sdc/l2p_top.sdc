@@ -168,8 +168,14 @@ if {$sdc_mode ne "shift" && $stitched} {
   # since scan_en holds its scan flops on their functional inputs in every
   # other mode. Each hop leaves a lockup latch on the falling edge, so its
   # setup is given ten cycles there and its hold stays at the same edge.
-  set_multicycle_path 10 -setup -to $slice_scan_inputs
-  set_multicycle_path 9 -hold -to $slice_scan_inputs
+  # The slice's pins end the path where the slice is a Liberty cell, and
+  # lie inside it where both netlists are read flat.
+  set hop_option -to
+  if {![llength [get_lib_cells -quiet */l2p_slice]]} {
+    set hop_option -through
+  }
+  set_multicycle_path 10 -setup $hop_option $slice_scan_inputs
+  set_multicycle_path 9 -hold $hop_option $slice_scan_inputs
 }
 
 # APB, 40% of the pclk period
