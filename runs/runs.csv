@@ -12,3 +12,5 @@ run,name,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells
 011,slice-route,route,37.2,0.0,-55.1,0,0,9136,
 012,top-global-route,grt,-11.8,-14.7,-52.4,0,,78238,
 013,slice-final,final,15.6,0.0,-19.0,0,,,
+014,slice-grid-density,place,,,,,,,
+015,slice-clock-layers,grt,5.0,0.0,-35.1,0,,9127,
