@@ -16,7 +16,7 @@ gatesim_cells := $(gatesim_build)/asap7_cells.v
 gatesim_cells_checked := $(gatesim_build)/asap7_cells.checked
 gatesim_macros := tb/models/l2p_fault_pkg.sv tb/models/fakeram_256x128.sv tb/models/fakeregfile_128x64.sv
 gatesim_simulate := bash $(gatesim_scripts)/simulate.sh
-gatesim_compile := iverilog -g2012 -Wimplicit
+gatesim_compile := iverilog -g2012 -Wimplicit -I$(gatesim_scripts)
 
 # MBIST runs: the expected outcome of each, and its stuck bit (row, bit, value)
 gatesim_mbist_limit ?= 3500
@@ -48,22 +48,22 @@ $(gatesim_cells_checked): $(gatesim_cells) $(gatesim_scripts)/cells_tb.sv
 
 # Compile each testbench once a make run, so that a changed netlist is
 # always picked up
-$(gatesim_run)/scan_slice.vvp: $(gatesim_cells_checked) $(gatesim_cells) $(gatesim_macros) $(gatesim_slice_netlist) $(gatesim_scripts)/scan_driver.sv $(gatesim_scripts)/scan_slice_tb.sv gatesim-force
+$(gatesim_run)/scan_slice.vvp: $(gatesim_cells_checked) $(gatesim_cells) $(gatesim_macros) $(gatesim_slice_netlist) $(gatesim_scripts)/scan_driver.sv $(gatesim_scripts)/slice_ports.svh $(gatesim_scripts)/scan_slice_tb.sv gatesim-force
 	@mkdir -p $(@D)
 	@echo "gatesim: compiling $(@F) with $(gatesim_slice_netlist)"
 	@$(gatesim_compile) -o $@ -s gatesim_scan_slice_tb $(filter %.v %.sv,$^)
 
-$(gatesim_run)/reset_slice.vvp: $(gatesim_cells_checked) $(gatesim_cells) $(gatesim_macros) $(gatesim_slice_netlist) $(gatesim_scripts)/reset_slice_tb.sv gatesim-force
+$(gatesim_run)/reset_slice.vvp: $(gatesim_cells_checked) $(gatesim_cells) $(gatesim_macros) $(gatesim_slice_netlist) $(gatesim_scripts)/slice_ports.svh $(gatesim_scripts)/reset_check.svh $(gatesim_scripts)/reset_slice_tb.sv gatesim-force
 	@mkdir -p $(@D)
 	@echo "gatesim: compiling $(@F) with $(gatesim_slice_netlist)"
 	@$(gatesim_compile) -o $@ -s gatesim_reset_slice_tb $(filter %.v %.sv,$^)
 
-$(gatesim_run)/top.vvp: $(gatesim_cells_checked) $(gatesim_cells) $(gatesim_macros) $(gatesim_slice_netlist) $(gatesim_top_netlist) $(gatesim_scripts)/scan_driver.sv $(gatesim_scripts)/tap_driver.sv $(gatesim_scripts)/top_tb.sv gatesim-force
+$(gatesim_run)/top.vvp: $(gatesim_cells_checked) $(gatesim_cells) $(gatesim_macros) $(gatesim_slice_netlist) $(gatesim_top_netlist) $(gatesim_scripts)/scan_driver.sv $(gatesim_scripts)/tap_driver.sv $(gatesim_scripts)/top_ports.svh $(gatesim_scripts)/top_tb.sv gatesim-force
 	@mkdir -p $(@D)
 	@echo "gatesim: compiling $(@F) with $(gatesim_top_netlist) and $(gatesim_slice_netlist)"
 	@$(gatesim_compile) -o $@ -s gatesim_top_tb $(filter %.v %.sv,$^)
 
-$(gatesim_run)/reset_top.vvp: $(gatesim_cells_checked) $(gatesim_cells) $(gatesim_macros) $(gatesim_slice_netlist) $(gatesim_top_netlist) $(gatesim_scripts)/reset_top_tb.sv gatesim-force
+$(gatesim_run)/reset_top.vvp: $(gatesim_cells_checked) $(gatesim_cells) $(gatesim_macros) $(gatesim_slice_netlist) $(gatesim_top_netlist) $(gatesim_scripts)/top_ports.svh $(gatesim_scripts)/reset_check.svh $(gatesim_scripts)/reset_top_tb.sv gatesim-force
 	@mkdir -p $(@D)
 	@echo "gatesim: compiling $(@F) with $(gatesim_top_netlist) and $(gatesim_slice_netlist)"
 	@$(gatesim_compile) -o $@ -s gatesim_reset_top_tb $(filter %.v %.sv,$^)
@@ -117,5 +117,5 @@ gatesim-placed-netlists:
 	@mkdir -p $(gatesim_build)
 	@DESIGN=l2p_slice BUILD_DIR=$(gatesim_build) SOURCE_DB=build/l2p_slice/3_place.odb NETLIST=$(gatesim_build)/l2p_slice_3_place.v \
 	  openroad -no_init -no_splash -exit -threads 4 $(gatesim_scripts)/write_netlist.tcl | grep '^gatesim:'
-	@DESIGN=l2p_top BLOCKS=l2p_slice BUILD_DIR=$(gatesim_build) SOURCE_DB=build/l2p_top/3_place.odb NETLIST=$(gatesim_build)/l2p_top_3_place.v \
+	@DESIGN=l2p_top BLOCKS=l2p_slice BLOCK_VIEWS=abstract_cts BUILD_DIR=$(gatesim_build) SOURCE_DB=build/l2p_top/3_place.odb NETLIST=$(gatesim_build)/l2p_top_3_place.v \
 	  openroad -no_init -no_splash -exit -threads 4 $(gatesim_scripts)/write_netlist.tcl | grep '^gatesim:'

@@ -4,50 +4,17 @@
 
 module gatesim_scan_slice_tb;
 
-  logic       clk = 1'b0;
-  logic [3:0] scan_in;
-  logic [3:0] scan_out;
-  int         cycles;
+  int cycles;
+
+  `include "slice_ports.svh"
 
   // Shift clock, 10 ns
   always #5 clk = ~clk;
 
-  l2p_slice dut (
-    .clk                   (clk),
-    .rst_n                 (1'b1),
-    .req_valid             (1'b0),
-    .req_kind              (2'd0),
-    .req_lpn               (32'd0),
-    .req_ppa               (34'd0),
-    .req_mask              (64'd0),
-    .req_tag               (16'd0),
-    .rsp_req_credit        (),
-    .req_mark_valid        (1'b0),
-    .req_mark_promote      (1'b0),
-    .req_ecc_flip          (2'd0),
-    .rsp_valid             (),
-    .rsp_ppa               (),
-    .rsp_result            (),
-    .rsp_ecc_corrected     (),
-    .rsp_ecc_uncorrectable (),
-    .rsp_tag               (),
-    .req_rsp_credit        (1'b0),
-    .evt_valid             (),
-    .evt_kind              (),
-    .evt_span              (),
-    .evt_base              (),
-    .evt_reason            (),
-    .req_evt_credit        (1'b0),
-    .mbist_start           (1'b0),
-    .mbist_done            (),
-    .mbist_fail            (),
-    .mbist_fail_addr       (),
-    .mbist_fail_bit        (),
-    .test_mode             (1'b1),
-    .scan_en               (1'b1),
-    .scan_in               (scan_in),
-    .scan_out              (scan_out)
-  );
+  // Hold reset off and the chains in shift
+  assign rst_n = 1'b1;
+  assign test_mode = 1'b1;
+  assign scan_en = 1'b1;
 
   gatesim_scan_driver driver (
     .clk      (clk),
