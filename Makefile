@@ -17,8 +17,7 @@ kit_lefs := $(kit)/lef/asap7_tech_1x_201209.lef $(foreach vt,R L SL,$(kit)/lef/a
 kit_gds := $(foreach vt,R L SL,$(kit)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 PYTHON_EXE ?= /opt/eda/bin/python3
 
-# Detailed routing and the ECO run on a fixed thread count a level: ten for
-# the slice, and five for the top, whose routing overlaps the slice's ECO
+# Detailed routing and the ECO run on ten threads
 router = THREADS=$(1) openroad -no_init -no_splash -exit -threads $(1)
 
 # Slice
@@ -150,7 +149,7 @@ slice-cts-views: $(slice_build)/abstract_cts/l2p_slice.lef
 
 # Top, on the slice's views
 top_design := l2p_top
-top_route_threads := 5
+top_route_threads := 10
 top_build ?= build/l2p_top
 top_rtl ?= $(wildcard rtl/common/*.sv) rtl/top/l2p_top_pkg.sv $(filter-out %_pkg.sv,$(wildcard rtl/top/*.sv))
 top_sdc := flow/sdc/l2p_top.sdc

@@ -37,9 +37,22 @@ foreach inst [$block getInsts] {
 # fill again before routing. Rerouting the changed nets moved hold by up to
 # 20 ps, so hold gets a 15 ps margin.
 remove_fillers
-global_route -start_incremental
+
+# Estimate the nets that the repair changes from placement. On a routed
+# design the repair takes them to the incremental global router, which
+# aborted on a hold buffer's net (GRT-0183, heap underflow in 3D maze
+# routing), so the repair is told that the design is not routed, and the
+# whole design is routed globally again afterwards. The detailed router
+# keeps every wire that is not taken off.
+rename design_is_routed design_is_routed_flow
+proc design_is_routed {args} {
+  return 0
+}
+est::set_parasitics_src placement
 repair_timing -setup -skip_last_gasp -repair_tns 100
 repair_timing -hold -hold_margin 15 -max_buffer_percent 10
+rename design_is_routed {}
+rename design_is_routed_flow design_is_routed
 foreach inst [$block getInsts] {
   if {[dict exists $before [$inst getName]] && [lindex [dict get $before [$inst getName]] 0] eq [[$inst getMaster] getName]} {
     $inst setPlacementStatus LOCKED
@@ -55,12 +68,51 @@ filler_placement $fill_cells
 global_connect
 check_supply_pins
 
-# Take the wires off every net that touches a changed cell
-set touched [dict create]
+# Take the wires off every net that touches a changed cell or a cell beside
+# one. The detailed router stopped on pins of untouched flops next to new
+# hold buffers whose old wires it could no longer reach (DRT-1231).
+set bins [dict create]
+set bin_size 5000
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} continue
+  set box [$inst getBBox]
+  for {set x [expr {[$box xMin] / $bin_size}]} {$x <= [$box xMax] / $bin_size} {incr x} {
+    for {set y [expr {[$box yMin] / $bin_size}]} {$y <= [$box yMax] / $bin_size} {incr y} {
+      dict lappend bins $x,$y $inst
+    }
+  }
+}
+set reach 600
+set changed {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
   set now [list [[$inst getMaster] getName] {*}[$inst getLocation]]
   if {[dict exists $before $name] && [dict get $before $name] eq $now} continue
+  if {[regexp {^(DECAP|FILLER|TAPCELL)} [[$inst getMaster] getName]]} continue
+  lappend changed $inst
+}
+set nearby [dict create]
+foreach inst $changed {
+  dict set nearby [$inst getName] $inst
+  set box [$inst getBBox]
+  set x0 [expr {[$box xMin] - $reach}]
+  set x1 [expr {[$box xMax] + $reach}]
+  set y0 [expr {[$box yMin] - $reach}]
+  set y1 [expr {[$box yMax] + $reach}]
+  for {set x [expr {$x0 / $bin_size}]} {$x <= $x1 / $bin_size} {incr x} {
+    for {set y [expr {$y0 / $bin_size}]} {$y <= $y1 / $bin_size} {incr y} {
+      if {![dict exists $bins $x,$y]} continue
+      foreach other [dict get $bins $x,$y] {
+        set other_box [$other getBBox]
+        if {[$other_box xMax] >= $x0 && [$other_box xMin] <= $x1 && [$other_box yMax] >= $y0 && [$other_box yMin] <= $y1} {
+          dict set nearby [$other getName] $other
+        }
+      }
+    }
+  }
+}
+set touched [dict create]
+dict for {name inst} $nearby {
   foreach term [$inst getITerms] {
     set net [$term getNet]
     if {$net ne "NULL" && ![$net isSpecial]} {
@@ -68,15 +120,51 @@ foreach inst [$block getInsts] {
     }
   }
 }
-dict for {name net} $touched {
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
+proc take_wires_off {nets} {
+  foreach net $nets {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
   }
 }
-puts "[dict size $touched] nets rerouted"
-global_route -end_incremental -congestion_report_file $reports/${target}_congestion.rpt
-detailed_route -output_drc $reports/${target}_drc.rpt -droute_end_iter 64 -verbose 1
+take_wires_off [dict values $touched]
+puts "[llength $changed] cells changed, [dict size $nearby] cells near them, [dict size $touched] nets rerouted"
+global_route -congestion_iterations 100 -congestion_report_file $reports/${target}_congestion.rpt
+
+# Route, and where the router still finds a pin without an access point,
+# take that pin's net off too and route again
+set log_file $build_dir/logs/$target.log
+for {set attempt 1} {1} {incr attempt} {
+  set failed [catch {detailed_route -output_drc $reports/${target}_drc.rpt -droute_end_iter 64 -verbose 1} message]
+  if {!$failed} break
+  flush stdout
+  after 2000
+  set channel [open $log_file]
+  set pins [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} [read $channel]]
+  close $channel
+  if {$attempt >= 3 || ![llength $pins]} {
+    error $message
+  }
+  set nets {}
+  foreach {-> pin} $pins {
+    set pin [string map {\\ ""} $pin]
+    set split [string last / $pin]
+    set inst [$block findInst [string map {[ \\[ ] \\]} [string range $pin 0 [expr {$split - 1}]]]]
+    if {$inst eq "NULL"} {
+      set inst [$block findInst [string range $pin 0 [expr {$split - 1}]]]
+    }
+    if {$inst eq "NULL"} {
+      error "no instance for pin $pin"
+    }
+    set net [[$inst findITerm [string range $pin [expr {$split + 1}] end]] getNet]
+    if {$net ne "NULL"} {
+      lappend nets $net
+    }
+  }
+  take_wires_off $nets
+  puts "attempt $attempt: [llength $nets] nets of pins without access taken off"
+}
 
 write_db $build_dir/$target.odb
 stage_log "$target written"

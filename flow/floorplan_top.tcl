@@ -193,8 +193,11 @@ foreach inst [$block getInsts] {
   } else {
     set y [expr {$slice_y + $slice_height - $tracker_halo - $tracker_height}]
   }
+  # Put the tracker's M4 pins on the top's tracks, as for the slices. On
+  # the row grid they lay between tracks (DRT-0418), and the detailed router
+  # found no path to the pins of the west pair (DRT-0255).
   set x [snap $x $site_width]
-  set y [snap $y $row_height]
+  set y [snap $y $place_grid]
   $inst setOrient $orient
   $inst setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
   $inst setPlacementStatus FIRM

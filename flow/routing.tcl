@@ -5,11 +5,18 @@ if {[info exists ::env(THREADS)]} {
 }
 set reports $build_dir/reports
 
-# Layers: the slice routes up to M6, the top up to M7 under its M8 and M9 mesh
+# Layers: the slice routes up to M6, the top up to M7 under its M8 and M9
+# mesh. The slice's clock nets stay on M4 and above, near the M5 wire that
+# its tree was built and timed on: routed from M2 up, a 60 um leaf net of
+# the in-flight buffer ran on M3 and its BUFx16f took 148 ps, 83 ps of hold
+# at global route. The top's 1,336 clock nets in its spine overflowed from
+# M4 up, so they start on M2.
 if {[llength [blocks]]} {
   set top_layer M7
+  set clock_layers M2
 } else {
   set top_layer M6
+  set clock_layers M4
 }
 
 set fill_cells {}
@@ -20,18 +27,22 @@ foreach flavor {R L SL} {
 }
 
 proc open_routing_stage {odb} {
-  global top_layer
+  global top_layer clock_layers
   open_stage $odb {slow fast}
   set ::clock_tree_built 1
   read_constraints $::env(SDC_FILE)
   set_flow_rc
-  # Keep clock nets on M4 and above, near the M5 wire that the tree was
-  # built and timed on. Routed from M1 up, a 60 um leaf net of the in-flight
-  # buffer ran on M3 and its BUFx16f took 148 ps, 83 ps of hold at global
-  # route.
-  set_routing_layers -signal M2-$top_layer -clock M4-$top_layer
+  set_routing_layers -signal M2-$top_layer -clock $clock_layers-$top_layer
   set_global_routing_layer_adjustment M2-$top_layer 0.25
   set_global_routing_layer_adjustment M2 0.5
+
+  # The top's west buses cross the slices on the M6 bands, which need every
+  # track: with the common derate 4,123 gcells overflowed there, without it
+  # on M6 1,334
+  if {[llength [blocks]]} {
+    set_global_routing_layer_adjustment M6 0.0
+    set_global_routing_layer_adjustment M7 0.1
+  }
 }
 
 proc report_stage {name} {
