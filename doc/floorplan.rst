@@ -42,9 +42,13 @@ what leaves a third of all M6 tracks free. The abstract obstructs every
 layer in use over the whole slice except these bands on M6. The 336 signal
 pins are on M4 along the east edge, the port edge.
 
-The slice grid has rails on M1 and M2, M5 straps every 5.4 um, M6 straps
+The slice grid has rails on M1 and M2, M5 straps every 2.7 um, M6 straps
 every 10.8 um, and its supply pins on M6, where the top lands its M7 straps.
-Each macro has M5 straps of its own over its M4 supply pins.
+Each macro has M5 straps of its own over its M4 supply pins. The rails are
+18 nm wide, so the drop beside a strong cell grows with the rail length
+between two M5 straps: at 5.4 um the rails beside the clock gates dropped
+1.4% at placement, at 2.7 um 0.8% (run 014). Denser M6 straps gained little
+and left too few free M6 tracks for the top's buses.
 
 Top
 ---
@@ -127,6 +131,10 @@ edge that has fewer data pins (``req_``, ``rsp_`` and ``evt_``) along its
 height: the south end, in front of 15 data pins and the test and MBIST pins,
 against 57 data pins at the north end. The pins behind it reach M5 in the
 3 um gap and cross the tracker on M6, which the tracker leaves free.
+
+Each tracker stands on the slices' 0.192 um grid in y, so that its 24 nm M4
+pins lie on the top's tracks. On the row grid the detailed router found no
+path to the pins of the west pair (run 017).
 
 The rows of the top cover only the spine. The core spans the die inside the
 margins, so that it contains the slices, and the rows outside the spine are
@@ -355,7 +363,20 @@ would save most of them, and is not done.
 
 After the tree each stage reads the constraints again with the tree built,
 so that the port budgets count from the registers' mean arrival at every
-corner.
+corner. The global-route stage repairs hold once more in a session of its
+own before it routes, because the tree's own session passed misses that a
+fresh session found (run 015).
+
+The slice routes its clock nets on M4 to M6, near the M5 wire on which its
+tree was built and timed. Routed from M2 up, a 60 um leaf net took 148 ps
+and hold at global route fell to -82.7 ps (run 015). The top's clock nets
+start on M2. Its global routing overflowed with them on M4 and above, and
+equally on M2 and above, from a cause found later (the M6 derate below), so
+M4 has not been tried again at the top.
+
+The top's west buses cross the slices in the M6 bands. The router's 25%
+derate on every layer withheld a quarter of the band tracks and the buses
+overflowed, so the top routes with no derate on M6 and 10% on M7 (run 017).
 
 Results
 -------

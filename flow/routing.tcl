@@ -9,8 +9,8 @@ set reports $build_dir/reports
 # mesh. The slice's clock nets stay on M4 and above, near the M5 wire that
 # its tree was built and timed on: routed from M2 up, a 60 um leaf net of
 # the in-flight buffer ran on M3 and its BUFx16f took 148 ps, 83 ps of hold
-# at global route. The top's 1,336 clock nets in its spine overflowed from
-# M4 up, so they start on M2.
+# at global route. The top's clock nets start on M2: its global routing
+# overflowed with them from M4 up and from M2 up alike, for another cause.
 if {[llength [blocks]]} {
   set top_layer M7
   set clock_layers M2

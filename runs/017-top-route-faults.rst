@@ -23,8 +23,10 @@ overflowed gcells, and the full stage's extra iterations removed them::
 
   Total          4287262        920494           21.47%             0 /  0 /  0
 
-Clock nets of the top stay on M2 and above. Keeping them on M4 and above,
-as in the slice, did not remove the overflow either.
+Clock nets of the top stay on M2 and above. A first attempt kept them on M4
+and above, as in the slice, and was stopped at the 16th extra iteration; the
+attempt on M2 and above overflowed the same way, so the clock layers were
+not the cause. M4 has not been tried again at the top.
 
 Pins off the track grid
 -----------------------
