@@ -13,11 +13,12 @@ base and an override mask. Four hardened slices (`l2p_slice`, three
 
 The design is not signed off. This checkout holds the specification, the
 models, the full RTL and testbench, constraints in four modes, and the flow
-from synthesis to GDS with clock trees, routing, a timing ECO stage, the final
-database and the hand-off views. The slice has been routed with no violation and
-streamed to GDS (run 011) and the top routed globally with no overflow (run 012). Neither
-level has yet been through its final stage or a full `signoff` run, and
-RTL freeze is not declared. `signoff/pending` lists the misses known so far.
+from synthesis to GDS with clock trees, routing, a scripted timing ECO, the
+final database and the hand-off views. On the current flow the slice has been
+routed with no violation (run 016) and is in its ECO stage, and the top has
+been globally routed with no overflow on the slice's clock-tree views (run
+017). Neither level has been through a full `signoff` run yet.
+`signoff/pending` lists the misses known so far. RTL freeze is declared below.
 
 ## Targets
 
@@ -26,28 +27,33 @@ RTL freeze is not declared. `signoff/pending` lists the misses known so far.
 | Lookups accepted, spread traffic | 100% | 100% | bench `workload` |
 | Updates accepted, spread traffic | 100% | 100% | bench `workload` |
 | Lookup latency without contention | at most 10 cycles | 8 idle, 9 worst in the run | bench `latency` |
-| MBIST of all 16 macros in parallel | at most 3,500 cycles | 2,567 (RTL, own macro models) | bench `mbist` |
-| Slice placed timing at SS, ideal clock | WNS no worse than -50 ps | +95.4 ps, TNS 0 | runs/008 |
-| Top placed timing at SS, ideal clock | WNS no worse than -50 ps | +2.5 ps, TNS 0 | runs/009 |
-| SLVT share of cells | at most 32% a level | slice 1.5%, top 3.3% | runs/008, runs/009 |
-| Scan chains, longest within 2% of shortest | 2% | slice 1,511 to 1,512; top 2,025 to 2,026 of its own | runs/008, runs/009 |
-| Slice size | about 25,000 cells, 105 x 157 um | 26,189 cells, 108.70 x 162.00 um | runs/008 |
-| Top size | about 17,000 cells, 266 x 334 um | 34,693 cells, 273.46 x 344.25 um | runs/009 |
-| Static IR drop | 2.5% top, 0.5% slice | top 1.69% VDD, 1.93% VSS (early, grid only); slice 9.6 mV, 1.5%, at clock gates before the tree | runs/006, runs/004 |
-| Slice routed timing at SS and FF, flow's mode | closed | setup +15.6 ps, hold -19.0 ps (TNS -81.3 ps) on the final extraction | runs/011 |
-| Top timing at global route, flow's mode | closed | setup -11.8 ps, hold -52.4 ps | runs/012 |
-| Routing | no overflow, no violation | slice: no overflow, 0 violations; top: no overflow at global route | runs/011, runs/012 |
+| MBIST of all 16 macros in parallel | at most 3,500 cycles | 2,567 on the placed netlists (own check) | `make gatesim-mbist` on placed netlists |
+| SLVT share of cells | at most 32% a level | slice 1.3% after the tree | runs/015 |
+| Scan chains, longest within 2% of shortest | 2% | slice 1,511 to 1,512; top 8,069 to 8,074 a whole chain | `make gatesim` on placed netlists |
+| Slice size | about 25,000 cells, 105 x 157 um | 26,189 cells synthesized, 108.70 x 162.00 um | runs/015 |
+| Top size | 34,000 cells at most (twice the estimate) | 34,693 cells synthesized | runs/017 |
+| Static IR drop, own check | 2.5% top, 0.5% slice | slice 0.91% VDD after the tree; top not measured on this build | runs/014 |
+| Slice routed timing at SS and FF, flow's mode | closed | setup +17.4 ps, hold -39.6 ps (TNS -3,493 ps) before the ECO | runs/016 |
+| Top timing at global route, flow's mode | closed | setup -0.2 ps, hold -56.1 ps (TNS -35,513 ps) | runs/017 |
+| Routing | no overflow, no violation | slice: no overflow, 0 violations; top: no overflow at global route | runs/015, runs/016, runs/017 |
 | Setup and hold in four modes, both levels, sign-off | closed | not run | |
 | Shift, reset and MBIST simulation on the netlist | pass | placed netlists: every chain's length and polarity matched, no control output unknown, MBIST 2,567 cycles; final netlists not run | `make gatesim` |
 | Mutants caught | 85% of 30, 70% of 20 in control | top 29/30 and 20/20, slice 30/30 and 18/20 | sign-off `mutants` |
 | Coverage of lines and branches | 90% | top 99.8% and 99.5%, slice 100% and 100% | sign-off `coverage` |
 
-The top has twice its estimated cells. Its four request queues take three
-requests a cycle each and hold a whole request with its 64-bit extent mask in
-every entry. The MBIST figure comes from RTL simulation with the project's own
-macro models, and the drop figures rest on the macros' estimated power, so
-both are estimates until the final netlist and sign-off runs. The pictures are
-of the placed slice of run 004 and the placed top of run 007.
+The top has twice its estimated cells, over its ceiling of 34,000. Its four
+request queues take three requests a cycle each and hold a whole request
+with its 64-bit extent mask in every entry. The picture is the placed top of
+run 007; no routed top exists yet.
+
+## RTL freeze
+
+RTL freeze is declared at commit `ee68b18`. It contains the whole RTL under
+`rtl/`: the slice (`rtl/slice/`, nine files), the top (`rtl/top/`, eleven
+files) and the shared blocks (`rtl/common/`, eight files), as the testbench,
+the Murphi models and every layout run since were built from it. No later
+report, review or failing test has asked for a change. A change after this
+point needs such a reason, written in its commit.
 
 ## Layout of the repository
 
@@ -72,7 +78,9 @@ Start with `doc/interface.rst` (ports, registers, ordering rules), then
 The flow needs the tools installed on the build machine: Yosys with
 `read_slang`, OpenROAD, Verilator 5, Icarus Verilog, KLayout, the ASAP7
 platform under `$FLOW_HOME/platforms/asap7`, and `signoff`, the project's
-sign-off command. `make model` also needs Debian's `rumur`.
+sign-off command, which the project needs and which judges every level;
+only its SIGNOFF PASS counts as signed off. `make model` also needs
+Debian's `rumur`.
 
 ## Use
 
@@ -87,8 +95,10 @@ sign-off command. `make model` also needs Debian's `rumur`.
 | `make static-checks`, `make static-selftest` | Flat timing, static drop, SLVT share, chain balance, utilization, aspect and channels on the final layouts, and each check failing on a bad case |
 | `make gatesim`, `make gatesim-selftest` | Scan shift, four-state reset and MBIST on the final netlists, and each check failing on a broken netlist |
 
-`build/` holds every result and is never committed. The top's stages read the
-slice's views, which `make` writes from the slice's final database, so a build
-from a clean checkout runs the slice to GDS before the top starts.
+`build/` holds every result and is never committed. The top is placed, given
+its tree and routed on views of the slice's clock-tree stage, and its ECO and
+final stage read the views of the routed slice, whose LEF must equal the
+first. A build from a clean checkout therefore runs the slice through its
+tree before the top starts, and the slice to GDS before the top's ECO.
 `make signoff`, the own checks on the final files and the hand-off have not
-been run yet.
+been run on the current flow yet.
