@@ -14,3 +14,6 @@ run,name,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells
 013,slice-final,final,15.6,0.0,-19.0,0,,,
 014,slice-grid-density,place,,,,,,,
 015,slice-clock-layers,grt,5.0,0.0,-35.1,0,,9127,
+016,slice-route-and-eco,route,17.4,0.0,-39.6,0,0,9162,
+017,top-route-faults,grt,-0.2,-0.2,-56.1,0,,,
+018,top-detailed-route,route,-30.9,-88.2,-35.0,0,0,,

@@ -14,11 +14,12 @@ base and an override mask. Four hardened slices (`l2p_slice`, three
 The design is not signed off. This checkout holds the specification, the
 models, the full RTL and testbench, constraints in four modes, and the flow
 from synthesis to GDS with clock trees, routing, a scripted timing ECO, the
-final database and the hand-off views. On the current flow the slice has been
-routed with no violation (run 016) and is in its ECO stage, and the top has
-been globally routed with no overflow on the slice's clock-tree views (run
-017). Neither level has been through a full `signoff` run yet.
-`signoff/pending` lists the misses known so far. RTL freeze is declared below.
+final database and the hand-off views. On the current flow both levels have
+been routed with no violation: the slice on its own views (run 016) and the
+top on the slice's clock-tree views (run 018). The slice's ECO stage did not
+converge (run 016), so neither level has a final database, a GDS or a full
+`signoff` run on this flow. `signoff/pending` lists the misses known so far.
+RTL freeze is declared below.
 
 ## Targets
 
@@ -34,8 +35,8 @@ been globally routed with no overflow on the slice's clock-tree views (run
 | Top size | 34,000 cells at most (twice the estimate) | 34,693 cells synthesized | runs/017 |
 | Static IR drop, own check | 2.5% top, 0.5% slice | slice 0.91% VDD after the tree; top not measured on this build | runs/014 |
 | Slice routed timing at SS and FF, flow's mode | closed | setup +17.4 ps, hold -39.6 ps (TNS -3,493 ps) before the ECO | runs/016 |
-| Top timing at global route, flow's mode | closed | setup -0.2 ps, hold -56.1 ps (TNS -35,513 ps) | runs/017 |
-| Routing | no overflow, no violation | slice: no overflow, 0 violations; top: no overflow at global route | runs/015, runs/016, runs/017 |
+| Top routed timing at SS and FF, flow's mode, slice's tree views | closed | setup -30.9 ps (TNS -88.2 ps), hold -35.0 ps (TNS -12,868 ps) before the ECO | runs/018 |
+| Routing | no overflow, no violation | slice: no overflow, 0 violations; top: no overflow, 0 violations | runs/015, runs/016, runs/017, runs/018 |
 | Setup and hold in four modes, both levels, sign-off | closed | not run | |
 | Shift, reset and MBIST simulation on the netlist | pass | placed netlists: every chain's length and polarity matched, no control output unknown, MBIST 2,567 cycles; final netlists not run | `make gatesim` |
 | Mutants caught | 85% of 30, 70% of 20 in control | top 29/30 and 20/20, slice 30/30 and 18/20 | sign-off `mutants` |
@@ -44,7 +45,8 @@ been globally routed with no overflow on the slice's clock-tree views (run
 The top has twice its estimated cells, over its ceiling of 34,000. Its four
 request queues take three requests a cycle each and hold a whole request
 with its 64-bit extent mask in every entry. The picture is the placed top of
-run 007; no routed top exists yet.
+run 007. The routed top of run 018 has no GDS yet, from which the picture is
+drawn.
 
 ## RTL freeze
 
