@@ -18,11 +18,10 @@ kit_gds := $(foreach vt,R L SL,$(kit)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 PYTHON_EXE ?= /opt/eda/bin/python3
 
 # Detailed routing and the ECO run on ten threads
-router = THREADS=$(1) openroad -no_init -no_splash -exit -threads $(1)
+ROUTER := THREADS=10 openroad -no_init -no_splash -exit -threads 10
 
 # Slice
 slice_design := l2p_slice
-slice_route_threads := 10
 slice_build ?= build/l2p_slice
 slice_rtl ?= $(wildcard rtl/common/*.sv) $(wildcard rtl/slice/*.sv)
 slice_sdc := flow/sdc/l2p_slice.sdc
@@ -90,11 +89,11 @@ $$($(1)_build)/5_1_grt.odb: $$($(1)_build)/4_cts.odb $$($(1)_stamps)/flow/global
 	@$$(call run_logged,$$($(1)_env) $$(OPENROAD) flow/global_route.tcl,$$($(1)_build)/logs/5_1_grt.log)
 
 $$($(1)_build)/5_2_route.odb: $$($(1)_build)/5_1_grt.odb $$($(1)_stamps)/flow/detail_route.tcl.md5 $$($(1)_routing) $$($(1)_route_check) $$($(1)_common) $$($(1)_constraints)
-	@$$(call run_logged,$$($(1)_env) $$(call router,$$($(1)_route_threads)) flow/detail_route.tcl,$$($(1)_build)/logs/5_2_route.log)
+	@$$(call run_logged,$$($(1)_env) $$(ROUTER) flow/detail_route.tcl,$$($(1)_build)/logs/5_2_route.log)
 
 $$($(1)_build)/5_3_eco.odb: $$($(1)_build)/5_2_route.odb $$($(1)_stamps)/flow/eco.tcl.md5 $$($(1)_routing) $$($(1)_route_check) $$($(1)_common) $$($(1)_constraints)
-	@$$(call run_logged,$$($(1)_env) ECO_SOURCE=5_2_route ECO_TARGET=5_3_eco_1 $$(call router,$$($(1)_route_threads)) flow/eco.tcl,$$($(1)_build)/logs/5_3_eco_1.log)
-	@$$(call run_logged,$$($(1)_env) ECO_SOURCE=5_3_eco_1 ECO_TARGET=5_3_eco $$(call router,$$($(1)_route_threads)) flow/eco.tcl,$$($(1)_build)/logs/5_3_eco.log)
+	@$$(call run_logged,$$($(1)_env) ECO_SOURCE=5_2_route ECO_TARGET=5_3_eco_1 $$(ROUTER) flow/eco.tcl,$$($(1)_build)/logs/5_3_eco_1.log)
+	@$$(call run_logged,$$($(1)_env) ECO_SOURCE=5_3_eco_1 ECO_TARGET=5_3_eco $$(ROUTER) flow/eco.tcl,$$($(1)_build)/logs/5_3_eco.log)
 
 $$($(1)_build)/6_final.odb: $$($(1)_build)/5_3_eco.odb $$($(1)_stamps)/flow/final.tcl.md5 $$($(1)_route_check) $$($(1)_common) $$($(1)_constraints)
 	@$$(call run_logged,$$($(1)_env) SOURCE_DB=$$< $$(OPENROAD) flow/final.tcl,$$($(1)_build)/logs/6_final.log)
@@ -149,7 +148,6 @@ slice-cts-views: $(slice_build)/abstract_cts/l2p_slice.lef
 
 # Top, on the slice's views
 top_design := l2p_top
-top_route_threads := 10
 top_build ?= build/l2p_top
 top_rtl ?= $(wildcard rtl/common/*.sv) rtl/top/l2p_top_pkg.sv $(filter-out %_pkg.sv,$(wildcard rtl/top/*.sv))
 top_sdc := flow/sdc/l2p_top.sdc

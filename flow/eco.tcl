@@ -88,7 +88,7 @@ foreach inst [$block getInsts] {
   set name [$inst getName]
   set now [list [[$inst getMaster] getName] {*}[$inst getLocation]]
   if {[dict exists $before $name] && [dict get $before $name] eq $now} continue
-  if {[regexp {^(DECAP|FILLER|TAPCELL)} [[$inst getMaster] getName]]} continue
+  if {[[$inst getMaster] getName] in $fill_cells} continue
   lappend changed $inst
 }
 set nearby [dict create]
