@@ -16,9 +16,36 @@ foreach corner {slow fast} {
 }
 
 report_stage ${target}_before
+
+# Find register clock pins far from their driver. The tree builder hung one
+# flop of the slice's in-flight buffer on an upper net of its entry's gated
+# tree, 95 um from the BUFx16f that drives it, and its clock slew at
+# typical was 122 ps, against the 60 ps that sign-off allows.
+set far_clock_um 60
+set far_clock_pins {}
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} continue
+  set driver NULL
+  foreach term [$net getITerms] {
+    if {[$term isOutputSignal]} {
+      set driver $term
+    }
+  }
+  if {$driver eq "NULL"} continue
+  lassign [$driver getAvgXY] found driver_x driver_y
+  foreach term [$net getITerms] {
+    if {$term eq $driver || [string match BUF* [[[$term getInst] getMaster] getName]]} continue
+    lassign [$term getAvgXY] found x y
+    if {abs($x - $driver_x) + abs($y - $driver_y) > $far_clock_um * 1000} {
+      lappend far_clock_pins $term
+    }
+  }
+}
+
 set setup_slack [sta::worst_slack_cmd max]
 set hold_slack [sta::worst_slack_cmd min]
-if {$setup_slack >= 0 && $hold_slack >= 0} {
+set electrical [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] + [sta::max_fanout_violation_count]}]
+if {$setup_slack >= 0 && $hold_slack >= 0 && $electrical == 0 && ![llength $far_clock_pins]} {
   puts "no violation on the extracted wires, nothing to change"
   file copy -force $source_db $build_dir/$target.odb
   file copy -force $source_spef $build_dir/parasitics/$target.spef
@@ -38,6 +65,23 @@ foreach inst [$block getInsts] {
 # 20 ps, so hold gets a 15 ps margin.
 remove_fillers
 
+# Buffer each far clock pin beside it
+set clock_buffer_count 0
+foreach term $far_clock_pins {
+  set feed [$term getNet]
+  set name clkbuf_${target}_[incr clock_buffer_count]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx4f_ASAP7_75t_L] $name]
+  set net [odb::dbNet_create $block ${name}_net]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect $feed
+  [$buffer findITerm Y] connect $net
+  $term connect $net
+  lassign [$term getAvgXY] found x y
+  $buffer setLocation [expr {int($x) - 1000}] [expr {int($y)}]
+  $buffer setPlacementStatus PLACED
+  puts [format "%s/%s on %s, fed from %s" [[$term getInst] getName] [[$term getMTerm] getName] $name [$feed getName]]
+}
+
 # Estimate the nets that the repair changes from placement. On a routed
 # design the repair takes them to the incremental global router, which
 # aborted on a hold buffer's net (GRT-0183, heap underflow in 3D maze
@@ -49,8 +93,22 @@ proc design_is_routed {args} {
   return 0
 }
 est::set_parasitics_src placement
+
+# Rerouted nets detour. After the slice's whole reroute, nets from one
+# driver to eight flops of the in-flight buffer reached 564 ps of slew
+# against the 320 ps limit, so slew and capacitance get a 10% margin.
+repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -skip_last_gasp -repair_tns 100
-repair_timing -hold -hold_margin 15 -max_buffer_percent 10
+
+# On the slice's clock-tree views 5,807 endpoints of the top missed hold,
+# mostly in the event queue, and a tenth of its cells was not enough
+# (RSZ-0060), so the top may add up to 30%
+if {[llength [blocks]]} {
+  set hold_buffer_percent 30
+} else {
+  set hold_buffer_percent 10
+}
+repair_timing -hold -hold_margin 15 -max_buffer_percent $hold_buffer_percent
 rename design_is_routed {}
 rename design_is_routed_flow design_is_routed
 foreach inst [$block getInsts] {
@@ -74,7 +132,7 @@ check_supply_pins
 set bins [dict create]
 set bin_size 5000
 foreach inst [$block getInsts] {
-  if {[[$inst getMaster] isBlock]} continue
+  if {[[$inst getMaster] isBlock] || [[$inst getMaster] getName] in $fill_cells} continue
   set box [$inst getBBox]
   for {set x [expr {[$box xMin] / $bin_size}]} {$x <= [$box xMax] / $bin_size} {incr x} {
     for {set y [expr {[$box yMin] / $bin_size}]} {$y <= [$box yMax] / $bin_size} {incr y} {
@@ -128,22 +186,78 @@ proc take_wires_off {nets} {
     }
   }
 }
-take_wires_off [dict values $touched]
-puts "[llength $changed] cells changed, [dict size $nearby] cells near them, [dict size $touched] nets rerouted"
+
+# Where the changed cells and their neighbours are more than half of the
+# cells, the kept wires hem the new ones in: the slice's first round changed
+# 4,467 cells, which with their neighbours were 27,571 of its 40,850, and a
+# reroute of their nets alone stalled at 1,077 spacing and short violations.
+# Then every signal wire comes off, the clock nets keep theirs unless a
+# changed cell is on them, and the design is routed again as a whole on new
+# guides.
+proc whole_reroute_nets {} {
+  global changed
+  set nets {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {![$net isSpecial] && [$net getSigType] eq "SIGNAL"} {
+      lappend nets $net
+    }
+  }
+  foreach inst $changed {
+    foreach term [$inst getITerms] {
+      set net [$term getNet]
+      if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] eq "CLOCK"} {
+        lappend nets $net
+      }
+    }
+  }
+  return $nets
+}
+set cell_count 0
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock] && [[$inst getMaster] getName] ni $fill_cells} {
+    incr cell_count
+  }
+}
+if {2 * [dict size $nearby] > $cell_count} {
+  set rerouted [whole_reroute_nets]
+  set scope "every signal net"
+} else {
+  set rerouted [dict values $touched]
+  set scope "the nets of changed cells and their neighbours"
+}
+take_wires_off $rerouted
+puts "[llength $changed] cells changed, [dict size $nearby] of $cell_count cells near them, [llength $rerouted] nets rerouted: $scope"
 global_route -congestion_iterations 100 -congestion_report_file $reports/${target}_congestion.rpt
 
 # Route, and where the router still finds a pin without an access point,
-# take that pin's net off too and route again
+# take that pin's net off too and route again. A failed attempt leaves its
+# unfinished wires, which the next attempt keeps: the slice's second attempt
+# then stalled at 1,077 violations from the fifth iteration on. So after a
+# whole reroute that fails, or a partial one that ends with violations,
+# every signal wire comes off.
 set log_file $build_dir/logs/$target.log
+set drc_report $reports/${target}_drc.rpt
 for {set attempt 1} {1} {incr attempt} {
-  set failed [catch {detailed_route -output_drc $reports/${target}_drc.rpt -droute_end_iter 64 -verbose 1} message]
-  if {!$failed} break
+  set failed [catch {detailed_route -output_drc $drc_report -droute_end_iter 64 -verbose 1} message]
+  set violations [expr {[file exists $drc_report] && [file size $drc_report] > 0}]
+  if {!$failed && !$violations} break
+  if {$attempt >= 3} {
+    error "detailed routing failed or left violations in $attempt attempts"
+  }
+  set whole [expr {[llength $rerouted] > [dict size $touched]}]
+  if {$whole || !$failed} {
+    set rerouted [whole_reroute_nets]
+    take_wires_off $rerouted
+    global_route -congestion_iterations 100 -congestion_report_file $reports/${target}_congestion.rpt
+    puts "attempt $attempt: every signal wire taken off"
+    continue
+  }
   flush stdout
   after 2000
   set channel [open $log_file]
   set pins [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} [read $channel]]
   close $channel
-  if {$attempt >= 3 || ![llength $pins]} {
+  if {![llength $pins]} {
     error $message
   }
   set nets {}

@@ -17,3 +17,5 @@ run,name,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells
 016,slice-route-and-eco,route,17.4,0.0,-39.6,0,0,9162,
 017,top-route-faults,grt,-0.2,-0.2,-56.1,0,,,
 018,top-detailed-route,route,-30.9,-88.2,-35.0,0,0,,
+019,slice-eco-whole-reroute,eco,9.1,0.0,7.0,0,0,9487,
+020,top-eco-repair-probe,eco-repair,0.8,0.0,15.0,,,,

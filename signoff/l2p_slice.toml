@@ -56,6 +56,12 @@ names = ["*lockup*"]
 reason = "lockup latches where a chain crosses from one clock branch to another"
 
 [[crossing]]
+scheme = "other"
+from = ["rst_n"]
+modes = ["shift", "capture"]
+reason = "with test_mode set the reset synchronizers are bypassed, and the tester drives the reset like a scan input, timed against the clock in shift and held steady through the capture cycles"
+
+[[crossing]]
 scheme = "reset"
 from = ["rst_n"]
 reason = "asynchronous engine reset, released through the slice's reset synchronizer"

@@ -50,6 +50,12 @@ names = ["*lockup*"]
 reason = "lockup latches where a chain crosses a clock tree or a partition"
 
 [[crossing]]
+scheme = "other"
+from = ["rst_n", "presetn"]
+modes = ["shift", "capture"]
+reason = "with test_mode set the reset synchronizers are bypassed, and the tester drives the reset like a scan input, timed against the clock in shift and held steady through the capture cycles"
+
+[[crossing]]
 scheme = "reset"
 from = ["rst_n", "presetn"]
 reason = "asynchronous resets, each released through its own domain's reset synchronizer"
