@@ -19,3 +19,5 @@ run,name,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells
 018,top-detailed-route,route,-30.9,-88.2,-35.0,0,0,,
 019,slice-eco-whole-reroute,eco,9.1,0.0,7.0,0,0,9487,
 020,top-eco-repair-probe,eco-repair,0.8,0.0,15.0,,,,
+021,slice-eco-two-rounds,eco,19.6,0.0,-3.6,0,0,9534,
+022,slice-signoff,signoff,24.2,0.0,-3.65,0,0,,

@@ -9,17 +9,23 @@ base and an override mask. Four hardened slices (`l2p_slice`, three
 `fakeregfile_128x64` span trackers), in ASAP7 at 1.0 GHz at SS (0.63 V,
 100 C).
 
-![Placed top](runs/img/l2p_top_place.png)
+![Routed slice](runs/img/l2p_slice_final.png)
 
 The design is not signed off. This checkout holds the specification, the
 models, the full RTL and testbench, constraints in four modes, and the flow
 from synthesis to GDS with clock trees, routing, a scripted timing ECO, the
-final database and the hand-off views. On the current flow both levels have
-been routed with no violation: the slice on its own views (run 016) and the
-top on the slice's clock-tree views (run 018). The slice's ECO stage did not
-converge (run 016), so neither level has a final database, a GDS or a full
-`signoff` run on this flow. `signoff/pending` lists the misses known so far.
-RTL freeze is declared below.
+final database and the hand-off views. The slice has been taken through the
+whole flow to its final database, GDS and views, and `signoff` has run on it
+in every mode (run 022). The top has been routed on the slice's clock-tree
+views (run 018), and the repair half of its ECO has been tried (run 020). Its
+ECO, final database, GDS and `signoff` run have not been made.
+`signoff/pending` lists the misses known so far. RTL freeze is declared
+below.
+
+The picture shows the routed slice's GDS with its M5 (blue) and M6 (red)
+supply straps. The three `fakeram_256x128` macros have no layout, so they
+are blank, and the M6 bands left open for the top's buses run between the
+red straps.
 
 ## Targets
 
@@ -29,24 +35,38 @@ RTL freeze is declared below.
 | Updates accepted, spread traffic | 100% | 100% | bench `workload` |
 | Lookup latency without contention | at most 10 cycles | 8 idle, 9 worst in the run | bench `latency` |
 | MBIST of all 16 macros in parallel | at most 3,500 cycles | 2,567 on the placed netlists (own check) | `make gatesim-mbist` on placed netlists |
-| SLVT share of cells | at most 32% a level | slice 1.3% after the tree | runs/015 |
+| SLVT share of cells | at most 32% a level | slice 1.2% in the final database | runs/021 |
 | Scan chains, longest within 2% of shortest | 2% | slice 1,511 to 1,512; top 8,069 to 8,074 a whole chain | `make gatesim` on placed netlists |
 | Slice size | about 25,000 cells, 105 x 157 um | 26,189 cells synthesized, 108.70 x 162.00 um | runs/015 |
 | Top size | 34,000 cells at most (twice the estimate) | 34,693 cells synthesized | runs/017 |
-| Static IR drop, own check | 2.5% top, 0.5% slice | slice 0.91% VDD after the tree; top not measured on this build | runs/014 |
-| Slice routed timing at SS and FF, flow's mode | closed | setup +17.4 ps, hold -39.6 ps (TNS -3,493 ps) before the ECO | runs/016 |
+| Static IR drop, own check | 2.5% top, 0.5% slice | slice 0.89% VDD, 0.84% VSS on the final database; top not measured on this build | runs/022 |
+| Slice final timing at SS and FF, flow's mode | closed | setup +19.6 ps, hold -3.6 ps (TNS -8.3 ps) on four scan inputs after two ECO rounds | runs/021 |
 | Top routed timing at SS and FF, flow's mode, slice's tree views | closed | setup -30.9 ps (TNS -88.2 ps), hold -35.0 ps (TNS -12,868 ps) before the ECO | runs/018 |
-| Routing | no overflow, no violation | slice: no overflow, 0 violations; top: no overflow, 0 violations | runs/015, runs/016, runs/017, runs/018 |
-| Setup and hold in four modes, both levels, sign-off | closed | not run | |
+| Routing | no overflow, no violation | slice: no overflow, 0 violations after the ECO; top: no overflow, 0 violations before the ECO | runs/021, runs/017, runs/018 |
+| Setup and hold in four modes, both levels, sign-off | closed | slice: setup +24.2 ps, hold -3.65 ps on four scan inputs (SIGNOFF OPEN, only slack open); top not run | runs/022 |
 | Shift, reset and MBIST simulation on the netlist | pass | placed netlists: every chain's length and polarity matched, no control output unknown, MBIST 2,567 cycles; final netlists not run | `make gatesim` |
 | Mutants caught | 85% of 30, 70% of 20 in control | top 29/30 and 20/20, slice 30/30 and 18/20 | sign-off `mutants` |
 | Coverage of lines and branches | 90% | top 99.8% and 99.5%, slice 100% and 100% | sign-off `coverage` |
 
 The top has twice its estimated cells, over its ceiling of 34,000. Its four
 request queues take three requests a cycle each and hold a whole request
-with its 64-bit extent mask in every entry. The picture is the placed top of
-run 007. The routed top of run 018 has no GDS yet, from which the picture is
-drawn.
+with its 64-bit extent mask in every entry. The routed top of run 018 has no
+GDS yet, from which its picture is drawn.
+
+## Known weaknesses
+
+These were found by the sign-off mutation and coverage checks, by reading
+the code, or by the duplicate finder, and are not fixed.
+
+| Item | What is known | Why it stays |
+|---|---|---|
+| Top mutant survivor (`l2p_mbist_sequencer`, read enable of the trackers' test port forced on whenever the march is idle) | Caught by no run. The extra reads land on the row that the last march operation read, and the tracker discards read data that no update follows. Only an update pushed in the first cycle after an MBIST start could be decided on the wrong row. | The interface specification (MBIST_STATUS) has MBIST started with the engine idle and defines no result otherwise, so no test can expect one. The design does not block that start. |
+| Slice mutant survivor (`l2p_slice_inflight`, reset of an entry's age dropped) | Caught by no run | The age is read only together with the entry's pending bit, which is reset, and the allocation that sets pending also sets the age. The mutant is equivalent. |
+| Slice mutant survivor (`l2p_slice_respond`, result register loaded in every cycle) | Changes `rsp_result` only while `rsp_valid` is low | The interface specification does not say what a data output carries while its valid is low, and the top stores results only with valid. A mutant that changes data only while valid is low will survive. |
+| Top coverage, counter carry into the upper 16 bits | Not reached in the bench | It needs 65,536 events on one counter, which would triple the register run in every mutant and netlist run |
+| Top coverage, MBIST cycle count stopping at 4,095 | Unreachable | Every engine finishes in 2,567 cycles |
+| MBIST fault model | The macro models inject one stuck-at bit at a time | Coupling and multi-bit faults are not simulated |
+| Event queue and response return | About 70 lines of the same arbitration and queue structure | Left as written at RTL freeze |
 
 ## RTL freeze
 
@@ -102,5 +122,6 @@ its tree and routed on views of the slice's clock-tree stage, and its ECO and
 final stage read the views of the routed slice, whose LEF must equal the
 first. A build from a clean checkout therefore runs the slice through its
 tree before the top starts, and the slice to GDS before the top's ECO.
-`make signoff`, the own checks on the final files and the hand-off have not
-been run on the current flow yet.
+On the current flow `signoff` has run on the slice alone (run 022). The own
+checks on final files and the hand-off need both levels, and have not been
+run.
