@@ -99,15 +99,6 @@ est::set_parasitics_src placement
 # against the 320 ps limit, so slew and capacitance get a 10% margin.
 repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -skip_last_gasp -repair_tns 100
-
-# On the slice's clock-tree views 5,807 endpoints of the top missed hold,
-# mostly in the event queue, and a tenth of its cells was not enough
-# (RSZ-0060), so the top may add up to 30%
-if {[llength [blocks]]} {
-  set hold_buffer_percent 30
-} else {
-  set hold_buffer_percent 10
-}
 repair_timing -hold -hold_margin 15 -max_buffer_percent $hold_buffer_percent
 rename design_is_routed {}
 rename design_is_routed_flow design_is_routed
@@ -194,15 +185,14 @@ proc take_wires_off {nets} {
 # Then every signal wire comes off, the clock nets keep theirs unless a
 # changed cell is on them, and the design is routed again as a whole on new
 # guides.
-proc whole_reroute_nets {} {
-  global changed
+proc whole_reroute_nets {cells} {
   set nets {}
   foreach net [[ord::get_db_block] getNets] {
     if {![$net isSpecial] && [$net getSigType] eq "SIGNAL"} {
       lappend nets $net
     }
   }
-  foreach inst $changed {
+  foreach inst $cells {
     foreach term [$inst getITerms] {
       set net [$term getNet]
       if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] eq "CLOCK"} {
@@ -218,8 +208,9 @@ foreach inst [$block getInsts] {
     incr cell_count
   }
 }
-if {2 * [dict size $nearby] > $cell_count} {
-  set rerouted [whole_reroute_nets]
+set whole [expr {2 * [dict size $nearby] > $cell_count}]
+if {$whole} {
+  set rerouted [whole_reroute_nets $changed]
   set scope "every signal net"
 } else {
   set rerouted [dict values $touched]
@@ -244,9 +235,9 @@ for {set attempt 1} {1} {incr attempt} {
   if {$attempt >= 3} {
     error "detailed routing failed or left violations in $attempt attempts"
   }
-  set whole [expr {[llength $rerouted] > [dict size $touched]}]
   if {$whole || !$failed} {
-    set rerouted [whole_reroute_nets]
+    set whole 1
+    set rerouted [whole_reroute_nets $changed]
     take_wires_off $rerouted
     global_route -congestion_iterations 100 -congestion_report_file $reports/${target}_congestion.rpt
     puts "attempt $attempt: every signal wire taken off"

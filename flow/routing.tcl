@@ -11,12 +11,18 @@ set reports $build_dir/reports
 # the in-flight buffer ran on M3 and its BUFx16f took 148 ps, 83 ps of hold
 # at global route. The top's clock nets start on M2: its global routing
 # overflowed with them from M4 up and from M2 up alike, for another cause.
+#
+# The ECO's hold repair may add a tenth of the cells. On the slice's
+# clock-tree views 5,807 endpoints of the top missed hold, mostly in the
+# event queue, and a tenth was not enough (RSZ-0060), so the top may add 30%.
 if {[llength [blocks]]} {
   set top_layer M7
   set clock_layers M2
+  set hold_buffer_percent 30
 } else {
   set top_layer M6
   set clock_layers M4
+  set hold_buffer_percent 10
 }
 
 set fill_cells {}
