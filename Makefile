@@ -17,7 +17,7 @@ kit_lefs := $(kit)/lef/asap7_tech_1x_201209.lef $(foreach vt,R L SL,$(kit)/lef/a
 kit_gds := $(foreach vt,R L SL,$(kit)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 PYTHON_EXE ?= /opt/eda/bin/python3
 
-# Detailed routing and the ECO run on ten threads
+# Detailed routing, the ECO and the hold fix run on ten threads
 ROUTER := THREADS=10 openroad -no_init -no_splash -exit -threads 10
 
 # Slice
@@ -29,6 +29,7 @@ slice_blocks :=
 slice_scan_clocks := clk
 slice_block_lefs :=
 slice_block_gds :=
+slice_eco_rounds := 2
 
 .PHONY: all FORCE
 .DELETE_ON_ERROR:
@@ -91,11 +92,25 @@ $$($(1)_build)/5_1_grt.odb: $$($(1)_build)/4_cts.odb $$($(1)_stamps)/flow/global
 $$($(1)_build)/5_2_route.odb: $$($(1)_build)/5_1_grt.odb $$($(1)_stamps)/flow/detail_route.tcl.md5 $$($(1)_routing) $$($(1)_route_check) $$($(1)_common) $$($(1)_constraints)
 	@$$(call run_logged,$$($(1)_env) $$(ROUTER) flow/detail_route.tcl,$$($(1)_build)/logs/5_2_route.log)
 
-$$($(1)_build)/5_3_eco.odb: $$($(1)_build)/5_2_route.odb $$($(1)_stamps)/flow/eco.tcl.md5 $$($(1)_routing) $$($(1)_route_check) $$($(1)_common) $$($(1)_constraints)
+# The ECO in rounds, each on the last one's extracted wires: LEVEL_eco_rounds
+# is 1 or 2
+$$($(1)_build)/5_3_eco_1.odb: $$($(1)_build)/5_2_route.odb $$($(1)_stamps)/flow/eco.tcl.md5 $$($(1)_routing) $$($(1)_route_check) $$($(1)_common) $$($(1)_constraints)
 	@$$(call run_logged,$$($(1)_env) ECO_SOURCE=5_2_route ECO_TARGET=5_3_eco_1 $$(ROUTER) flow/eco.tcl,$$($(1)_build)/logs/5_3_eco_1.log)
-	@$$(call run_logged,$$($(1)_env) ECO_SOURCE=5_3_eco_1 ECO_TARGET=5_3_eco $$(ROUTER) flow/eco.tcl,$$($(1)_build)/logs/5_3_eco.log)
 
-$$($(1)_build)/6_final.odb: $$($(1)_build)/5_3_eco.odb $$($(1)_stamps)/flow/final.tcl.md5 $$($(1)_route_check) $$($(1)_common) $$($(1)_constraints)
+$$($(1)_build)/5_3_eco.odb: $$($(1)_build)/5_3_eco_1.odb $$($(1)_stamps)/flow/eco.tcl.md5 $$($(1)_routing) $$($(1)_route_check) $$($(1)_common) $$($(1)_constraints)
+ifeq ($$($(1)_eco_rounds),2)
+	@$$(call run_logged,$$($(1)_env) ECO_SOURCE=5_3_eco_1 ECO_TARGET=5_3_eco $$(ROUTER) flow/eco.tcl,$$($(1)_build)/logs/5_3_eco.log)
+else
+	cp $$($(1)_build)/parasitics/5_3_eco_1.spef $$($(1)_build)/parasitics/5_3_eco.spef
+	cp $$< $$@
+endif
+
+# Delay buffers at the load pins that the ECO rounds left under the hold
+# margin, with only their nets routed again
+$$($(1)_build)/5_4_hold.odb: $$($(1)_build)/5_3_eco.odb $$($(1)_stamps)/flow/hold_fix.tcl.md5 $$($(1)_stamps)/flow/reroute.tcl.md5 $$($(1)_routing) $$($(1)_route_check) $$($(1)_common) $$($(1)_constraints)
+	@$$(call run_logged,$$($(1)_env) ECO_SOURCE=5_3_eco ECO_TARGET=5_4_hold $$(ROUTER) flow/hold_fix.tcl,$$($(1)_build)/logs/5_4_hold.log)
+
+$$($(1)_build)/6_final.odb: $$($(1)_build)/5_4_hold.odb $$($(1)_stamps)/flow/final.tcl.md5 $$($(1)_route_check) $$($(1)_common) $$($(1)_constraints)
 	@$$(call run_logged,$$($(1)_env) SOURCE_DB=$$< $$(OPENROAD) flow/final.tcl,$$($(1)_build)/logs/6_final.log)
 
 # Stream out through the kit's KLayout technology, with the LEF paths counted
@@ -155,6 +170,7 @@ top_blocks := l2p_slice
 top_scan_clocks := clk pclk
 top_block_lefs := $(slice_build)/abstract/l2p_slice.lef
 top_block_gds := $(slice_build)/6_final.gds
+top_eco_rounds := 2
 
 $(eval $(call level_flow,top))
 
@@ -173,8 +189,9 @@ top_early_stages := $(addprefix $(top_build)/,1_synth.done 2_1_floorplan.odb 2_2
   3_1_gplace.odb 3_2_scan.odb 3_place.odb 4_cts.odb 5_1_grt.odb 5_2_route.odb)
 $(top_early_stages): private export BLOCK_VIEWS := abstract_cts
 $(top_early_stages): $(top_stamps)/views_cts.md5
-$(top_build)/5_3_eco.odb $(top_build)/6_final.odb: private export BLOCK_VIEWS := abstract
-$(top_build)/5_3_eco.odb $(top_build)/6_final.odb: $(top_stamps)/views.md5
+top_late_stages := $(addprefix $(top_build)/,5_3_eco_1.odb 5_3_eco.odb 5_4_hold.odb 6_final.odb)
+$(top_late_stages): private export BLOCK_VIEWS := abstract
+$(top_late_stages): $(top_stamps)/views.md5
 
 # The project's own checks on the final layouts
 include scripts/static.mk
@@ -256,7 +273,9 @@ $(eval $(call handoff_level,slice,l2p_slice))
 $(eval $(call handoff_level,top,l2p_top))
 
 # Sign-off of both levels from committed files: every stage to GDS, the
-# views, then signoff in every mode and the project's own checks
+# views, then signoff in every mode and the project's own checks. A sign-off
+# that fails, or an own check that fails, stops make; 'make -k signoff' runs
+# the rest anyway.
 .PHONY: signoff signoff-slice signoff-top
 signoff-slice: $(slice_build)/6_final.gds
 	$(SIGNOFF) signoff/l2p_slice.toml --out $(signoff_out)/l2p_slice
@@ -264,4 +283,4 @@ signoff-slice: $(slice_build)/6_final.gds
 signoff-top: $(top_build)/6_final.gds signoff-slice
 	$(SIGNOFF) signoff/l2p_top.toml --out $(signoff_out)/l2p_top
 
-signoff: signoff-top handoff
+signoff: signoff-top handoff static-checks gatesim

@@ -21,3 +21,5 @@ run,name,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells
 020,top-eco-repair-probe,eco-repair,0.8,0.0,15.0,,,,
 021,slice-eco-two-rounds,eco,19.6,0.0,-3.6,0,0,9534,
 022,slice-signoff,signoff,24.2,0.0,-3.65,0,0,,
+023,slice-hold-fix-first-attempt,hold-fix,19.8,0.0,5.0,0,113,,
+024,top-eco-on-final-views,eco,-45.8,-525.4,-28.6,0,0,78638,

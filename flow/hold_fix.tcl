@@ -1,0 +1,165 @@
+# Targeted hold fix on the routed database, after the ECO rounds
+#
+# Each ECO round repairs hold with a 15 ps margin, then reroutes many nets,
+# and the reroute moved scan-input hold by up to 19 ps, so every round left a
+# few endpoints short. A third round of the same kind would move hundreds of
+# cells and reroute thousands of nets again. Here each load pin whose hold
+# slack is under the margin gets delay buffers in front of it, placed beside
+# it, and only the nets of those buffers are routed again. Flat timing reads
+# hold inside a block 4 to 6 ps worse than the block alone, so the margin
+# is 8 ps.
+
+source [file join [file dirname [info script]] common.tcl]
+source [file join [file dirname [info script]] routing.tcl]
+source [file join [file dirname [info script]] route_check.tcl]
+source [file join [file dirname [info script]] reroute.tcl]
+
+set source_db $build_dir/$::env(ECO_SOURCE).odb
+set source_spef $build_dir/parasitics/$::env(ECO_SOURCE).spef
+set target $::env(ECO_TARGET)
+set margin_ps 8.0
+set most_buffers_a_pin 3
+open_routing_stage $source_db
+set block [ord::get_db_block]
+foreach corner {slow fast} {
+  read_spef -corner $corner $source_spef
+}
+report_stage ${target}_before
+
+# Register data pins under the margin at either corner. A port under the
+# margin stops the stage, since a buffer at a port is the level above's.
+proc short_pins {margin} {
+  set pins [dict create]
+  foreach path_end [find_timing_paths -path_delay min -group_path_count 100000 -endpoint_path_count 1 \
+                      -slack_max $margin -sort_by_slack] {
+    set pin [get_property $path_end endpoint]
+    set slack [get_property $path_end slack]
+    if {[get_property $pin is_port]} {
+      error "hold slack $slack ps at port [get_full_name $pin]: not a register pin"
+    }
+    dict set pins [get_full_name $pin] $slack
+  }
+  return $pins
+}
+
+set short [short_pins $margin_ps]
+puts "[dict size $short] load pins under the $margin_ps ps hold margin"
+if {![dict size $short]} {
+  puts "no hold slack under the margin, nothing to change"
+  file copy -force $source_db $build_dir/$target.odb
+  file copy -force $source_spef $build_dir/parasitics/$target.spef
+  stage_log "$target written unchanged"
+  exit
+}
+
+# New nets are timed on placement estimates, the others keep their
+# extracted wires
+est::set_parasitics_src placement
+set existing [dict create]
+foreach inst [$block getInsts] {
+  dict set existing [$inst getName] 1
+}
+set buffer_count 0
+for {set pass 1} {$pass <= $most_buffers_a_pin && [dict size $short]} {incr pass} {
+  dict for {name slack} $short {
+    set term [sta::sta_to_db_pin [get_pins $name]]
+    lassign [$term getAvgXY] found x y
+    set buffer_name holdfix_${target}_[incr buffer_count]
+    insert_buffer -buffer_cell $hold_buffer_cell -load_pins [list $name] \
+      -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]] \
+      -buffer_name $buffer_name -net_name ${buffer_name}_net
+    puts [format "pass %d: %s at %.1f ps, %s" $pass $name $slack $buffer_name]
+  }
+  set short [short_pins $margin_ps]
+}
+if {[dict size $short]} {
+  puts "still under the margin after $most_buffers_a_pin buffers a pin: [dict keys $short]"
+}
+report_stage ${target}_estimated
+
+# Legalize the new buffers with every other cell locked, then fill again
+remove_fillers
+foreach inst [$block getInsts] {
+  if {[dict exists $existing [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+  }
+}
+detailed_placement
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "LOCKED" && ![[$inst getMaster] isBlock]} {
+    $inst setPlacementStatus PLACED
+  }
+}
+filler_placement $fill_cells
+global_connect
+check_supply_pins
+
+# Route again the nets on the new buffers' pins and on the pins of every
+# cell within 3 um of a new buffer. With the buffers' nets alone, the
+# slice's router stopped at 113 spacing and short violations on M1 and M2
+# beside the buffers, hemmed in by the neighbours' kept wires. Within
+# 0.6 um, it stopped in its third iteration with DRT-1231 on kept nets of
+# flops 1.6 and 2.0 um from a new buffer, and each retry starts the router
+# again from its first iteration. The resizer may append a number to a
+# buffer's name, so the new cells are found by comparison.
+set reach 3000
+set buffers {}
+foreach inst [$block getInsts] {
+  if {[dict exists $existing [$inst getName]] || [[$inst getMaster] getName] in $fill_cells} continue
+  lappend buffers $inst
+}
+set bin_size 5000
+set bins [dict create]
+foreach inst $buffers {
+  set box [$inst getBBox]
+  set near [list [expr {[$box xMin] - $reach}] [expr {[$box yMin] - $reach}] \
+    [expr {[$box xMax] + $reach}] [expr {[$box yMax] + $reach}]]
+  lassign $near x0 y0 x1 y1
+  # a bin more on each side, since a cell is found by its centre's bin
+  for {set x [expr {$x0 / $bin_size - 1}]} {$x <= $x1 / $bin_size + 1} {incr x} {
+    for {set y [expr {$y0 / $bin_size - 1}]} {$y <= $y1 / $bin_size + 1} {incr y} {
+      dict lappend bins $x,$y $near
+    }
+  }
+}
+set nearby {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock] || [[$inst getMaster] getName] in $fill_cells} continue
+  set box [$inst getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2 / $bin_size}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2 / $bin_size}]
+  if {![dict exists $bins $x,$y]} continue
+  foreach near [dict get $bins $x,$y] {
+    lassign $near x0 y0 x1 y1
+    if {[$box xMax] >= $x0 && [$box xMin] <= $x1 && [$box yMax] >= $y0 && [$box yMin] <= $y1} {
+      lappend nearby $inst
+      break
+    }
+  }
+}
+set nets [dict create]
+foreach inst $nearby {
+  foreach term [$inst getITerms] {
+    set net [$term getNet]
+    if {$net ne "NULL" && ![$net isSpecial]} {
+      dict set nets [$net getName] $net
+    }
+  }
+}
+puts "[llength $buffers] buffers, [llength $nearby] cells near them, [dict size $nets] nets rerouted"
+take_wires_off [dict values $nets]
+global_route -congestion_iterations 100 -congestion_report_file $reports/${target}_congestion.rpt
+route_with_access_retries $reports/${target}_drc.rpt $reports/${target}_route.log 3
+
+write_db $build_dir/$target.odb
+stage_log "$target written"
+check_routed
+
+# Extract after writing, since extraction drops the router's patches
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $build_dir/parasitics/$target.spef
+foreach corner {slow fast} {
+  read_spef -corner $corner $build_dir/parasitics/$target.spef
+}
+report_stage ${target}_after

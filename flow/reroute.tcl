@@ -1,0 +1,80 @@
+# Rerouting part of a routed database
+
+proc take_wires_off {nets} {
+  foreach net $nets {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+}
+
+# The nets of the pins that the detailed router names in DRT-1231 (a pin
+# without an access point), from its output
+proc nets_of_pins_without_access {output} {
+  set block [ord::get_db_block]
+  set nets [dict create]
+  foreach {-> pin} [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $output] {
+    set pin [string map {\\ ""} $pin]
+    set split [string last / $pin]
+    set inst_name [string range $pin 0 [expr {$split - 1}]]
+    set inst [$block findInst [string map {[ \\[ ] \\]} $inst_name]]
+    if {$inst eq "NULL"} {
+      set inst [$block findInst $inst_name]
+    }
+    if {$inst eq "NULL"} {
+      error "no instance for pin $pin"
+    }
+    set term [$inst findITerm [string range $pin [expr {$split + 1}] end]]
+    if {$term eq "NULL"} {
+      error "no pin $pin"
+    }
+    set net [$term getNet]
+    if {$net ne "NULL"} {
+      dict set nets [$net getName] $net
+    }
+  }
+  return [dict values $nets]
+}
+
+# The violations that the detailed router counted in its last iteration,
+# from its output
+proc last_violation_count {output} {
+  set counts [regexp -all -inline {DRT-0199\]\s+Number of violations = (\d+)} $output]
+  if {![llength $counts]} {
+    error "no violation count in the detailed router's output"
+  }
+  return [lindex $counts end]
+}
+
+# Route detail on the kept wires. Where the router stops on a pin without an
+# access point, which it did on untouched flops beside new buffers, that
+# pin's net comes off too and the router runs again; any other failure, or
+# violations left at the end, stop the stage.
+proc route_with_access_retries {drc_report output_file attempts} {
+  for {set attempt 1} {1} {incr attempt} {
+    file delete -force $drc_report
+    set failed [catch {tee -file $output_file [list detailed_route -output_drc $drc_report -droute_end_iter 64 -verbose 1]} message]
+    set channel [open $output_file]
+    set output [read $channel]
+    close $channel
+    if {!$failed} {
+      set violations [last_violation_count $output]
+      if {$violations > 0} {
+        error "detailed routing left $violations violations, see $drc_report"
+      }
+      if {![file exists $drc_report]} {
+        error "the detailed router wrote no report $drc_report"
+      }
+      puts "detailed routing ended with no violation"
+      return
+    }
+    set nets [nets_of_pins_without_access $output]
+    if {![llength $nets] || $attempt >= $attempts} {
+      error "detailed routing failed in attempt $attempt: $message"
+    }
+    take_wires_off $nets
+    global_route -congestion_iterations 100
+    puts "attempt $attempt: [llength $nets] nets of pins without access taken off"
+  }
+}

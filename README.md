@@ -13,14 +13,16 @@ base and an override mask. Four hardened slices (`l2p_slice`, three
 
 The design is not signed off. This checkout holds the specification, the
 models, the full RTL and testbench, constraints in four modes, and the flow
-from synthesis to GDS with clock trees, routing, a scripted timing ECO, the
-final database and the hand-off views. The slice has been taken through the
-whole flow to its final database, GDS and views, and `signoff` has run on it
-in every mode (run 022). The top has been routed on the slice's clock-tree
-views (run 018), and the repair half of its ECO has been tried (run 020). Its
-ECO, final database, GDS and `signoff` run have not been made.
-`signoff/pending` lists the misses known so far. RTL freeze is declared
-below.
+from synthesis to GDS with clock trees, routing, a scripted timing ECO in
+rounds, a targeted hold fix, the final database and the hand-off views. The
+slice has been taken through the whole flow to its final database, GDS and
+views, and `signoff` has run on it in every mode (run 022): only four scan
+inputs miss, by 3.65 ps of hold. The hold fix that answers them has not yet
+run to its end (run 023). The top has been routed on the slice's clock-tree
+views (run 018), and the first round of its ECO has run on the routed
+slice's views (run 024). Its final database, GDS and `signoff` run have not
+been made. `signoff/pending` lists the misses known so far. RTL freeze is
+declared below.
 
 The picture shows the routed slice's GDS with its M5 (blue) and M6 (red)
 supply straps. The three `fakeram_256x128` macros have no layout, so they
@@ -42,7 +44,8 @@ red straps.
 | Static IR drop, own check | 2.5% top, 0.5% slice | slice 0.89% VDD, 0.84% VSS on the final database; top not measured on this build | runs/022 |
 | Slice final timing at SS and FF, flow's mode | closed | setup +19.6 ps, hold -3.6 ps (TNS -8.3 ps) on four scan inputs after two ECO rounds | runs/021 |
 | Top routed timing at SS and FF, flow's mode, slice's tree views | closed | setup -30.9 ps (TNS -88.2 ps), hold -35.0 ps (TNS -12,868 ps) before the ECO | runs/018 |
-| Routing | no overflow, no violation | slice: no overflow, 0 violations after the ECO; top: no overflow, 0 violations before the ECO | runs/021, runs/017, runs/018 |
+| Top timing after the first ECO round, routed slice's views | closed | setup -45.8 ps (TNS -525.4 ps), hold -28.6 ps (TNS -469.5 ps), 51 slew misses at output-port buffers | runs/024 |
+| Routing | no overflow, no violation | slice: no overflow, 0 violations after the ECO; top: no overflow, 0 violations before the ECO and after its first round | runs/021, runs/017, runs/018, runs/024 |
 | Setup and hold in four modes, both levels, sign-off | closed | slice: setup +24.2 ps, hold -3.65 ps on four scan inputs (SIGNOFF OPEN, only slack open); top not run | runs/022 |
 | Shift, reset and MBIST simulation on the netlist | pass | placed netlists: every chain's length and polarity matched, no control output unknown, MBIST 2,567 cycles; final netlists not run | `make gatesim` |
 | Mutants caught | 85% of 30, 70% of 20 in control | top 29/30 and 20/20, slice 30/30 and 18/20 | sign-off `mutants` |
@@ -67,6 +70,9 @@ the code, or by the duplicate finder, and are not fixed.
 | Top coverage, MBIST cycle count stopping at 4,095 | Unreachable | Every engine finishes in 2,567 cycles |
 | MBIST fault model | The macro models inject one stuck-at bit at a time | Coupling and multi-bit faults are not simulated |
 | Event queue and response return | About 70 lines of the same arbitration and queue structure | Left as written at RTL freeze |
+| ECO and hold-fix scripts | `flow/eco.tcl` keeps its own wire removal, DRT-1231 reading and legalize-and-fill steps, which `flow/reroute.tcl` and `flow/hold_fix.tcl` repeat (duplicate finder), and it reads the stage log for DRT-1231 where the hold fix reads the router's own output | A change to `flow/eco.tcl` reruns the ECO rounds of both levels, so it waits for the next change that needs one |
+| Router retries | After DRT-1231 (a pin without access point) the router starts again from its first pass, about 25 minutes on ten threads for the slice; kept nets up to 2 um from a new buffer stopped it (run 023) | The hold fix takes the wires off every net within 3 um of a new buffer instead |
+| Top clock tree | Balanced on the slice's clock-tree views. On the routed slice's views 5,762 endpoints miss hold before the ECO, and the repair fills a core that is 89% used (run 024) | The next top run builds its tree on the routed slice's views |
 
 ## RTL freeze
 
@@ -111,9 +117,9 @@ Debian's `rumur`.
 | `make ci` | The test command: sign-off of lock, design, bench and mutants at both levels, the slice flow through global placement with the floorplan check, and the early sign-off of both levels |
 | `make model` | Both Murphi models and their broken variants |
 | `make slice-place`, `make top-place` | A level through placement |
-| `make slice-final`, `make top-final` | A level through clock tree, routing, ECO, the final database and GDS |
+| `make slice-final`, `make top-final` | A level through clock tree, routing, the ECO rounds, the hold fix, the final database and GDS |
 | `make handoff` | GDS, LEF, Liberty a corner, netlist, SPEF a corner and the constraints of each mode, for both levels |
-| `make signoff` | Both levels to GDS, then `signoff` on each and the hand-off views |
+| `make signoff` | Both levels to GDS, then `signoff` on each, the hand-off views and the own checks (`make -k signoff` goes on past a failure) |
 | `make static-checks`, `make static-selftest` | Flat timing, static drop, SLVT share, chain balance, utilization, aspect and channels on the final layouts, and each check failing on a bad case |
 | `make gatesim`, `make gatesim-selftest` | Scan shift, four-state reset and MBIST on the final netlists, and each check failing on a broken netlist |
 
