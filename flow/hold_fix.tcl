@@ -100,8 +100,10 @@ check_supply_pins
 # beside the buffers, hemmed in by the neighbours' kept wires. Within
 # 0.6 um, it stopped in its third iteration with DRT-1231 on kept nets of
 # flops 1.6 and 2.0 um from a new buffer, and each retry starts the router
-# again from its first iteration. The resizer may append a number to a
-# buffer's name, so the new cells are found by comparison.
+# again from its first iteration. Within 3 um it still stopped there once,
+# on a scan-enable pin, so the wider reach has not yet ended a run. The
+# resizer may append a number to a buffer's name, so the new cells are
+# found by comparison.
 set reach 3000
 set buffers {}
 foreach inst [$block getInsts] {

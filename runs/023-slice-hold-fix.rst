@@ -75,4 +75,25 @@ ten threads here, while a kept net two microns away is enough to stop it.
 Third attempt: neighbours within 3 um
 -------------------------------------
 
-The reach is now 3 um: 14,332 cells and 15,960 nets, on ten threads.
+The reach is now 3 um: 14,332 cells and 15,960 nets, on ten threads. The
+first pass took 20 minutes and left 12,932 violations, the second 1,061,
+and the third stopped again::
+
+  [ERROR DRT-1231] Pin u_read.s3_way_data\[48\]_reg/SE does not have access point
+
+The retry was stopped at the end of the session. Every stop so far came in
+the router's third pass. Twice it was a flop pin whose net had kept its
+wires, and the retry with that net taken off passed that pin. The wider
+reach did not prevent it.
+
+What the next run tries
+-----------------------
+
+- Take every signal wire off, as the ECO's first round does. The slice
+  then routed clean in 62 minutes (run 021), which costs less than two
+  retries here.
+- Or find the pins without access points before routing, from the pin
+  access that the router computes first, and take their nets off at once.
+
+Until one of them ends clean, the slice's final database is the one of run
+021, and its four scan inputs stay in ``signoff/pending``.

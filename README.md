@@ -71,7 +71,7 @@ the code, or by the duplicate finder, and are not fixed.
 | MBIST fault model | The macro models inject one stuck-at bit at a time | Coupling and multi-bit faults are not simulated |
 | Event queue and response return | About 70 lines of the same arbitration and queue structure | Left as written at RTL freeze |
 | ECO and hold-fix scripts | `flow/eco.tcl` keeps its own wire removal, DRT-1231 reading and legalize-and-fill steps, which `flow/reroute.tcl` and `flow/hold_fix.tcl` repeat (duplicate finder), and it reads the stage log for DRT-1231 where the hold fix reads the router's own output | A change to `flow/eco.tcl` reruns the ECO rounds of both levels, so it waits for the next change that needs one |
-| Router retries | After DRT-1231 (a pin without access point) the router starts again from its first pass, about 25 minutes on ten threads for the slice; kept nets up to 2 um from a new buffer stopped it (run 023) | The hold fix takes the wires off every net within 3 um of a new buffer instead |
+| Hold fix does not finish | After DRT-1231 (a pin without access point) the router starts again from its first pass. The slice's hold fix stopped so in its third pass in every attempt: with a reach of 0.6 um on flops 1.6 and 2.0 um from a new buffer whose nets kept their wires, with 3 um on a scan-enable pin (run 023). A `make` of the slice's final database runs into it | The next run takes every signal wire off, as the ECO's first round does, or takes off the nets of pins without access points before routing |
 | Top clock tree | Balanced on the slice's clock-tree views. On the routed slice's views 5,762 endpoints miss hold before the ECO, and the repair fills a core that is 89% used (run 024) | The next top run builds its tree on the routed slice's views |
 
 ## RTL freeze
