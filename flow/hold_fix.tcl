@@ -5,7 +5,7 @@
 # few endpoints short. A third round of the same kind would move hundreds of
 # cells and reroute thousands of nets again. Here each load pin whose hold
 # slack is under the margin gets delay buffers in front of it, placed beside
-# it, and only the nets of those buffers are routed again. Flat timing reads
+# it, and only the nets near those buffers are routed again. Flat timing reads
 # hold inside a block 4 to 6 ps worse than the block alone, so the margin
 # is 8 ps.
 
