@@ -141,10 +141,11 @@ endef
 $(eval $(call level_flow,slice))
 
 # Views of the slice for the top: an abstract LEF and one Liberty file a
-# corner, each corner in a session of its own. The top is placed, given its
-# tree and routed against the views of the slice's clock-tree stage, so that
-# both levels run side by side. Its ECO and final stage time against the
-# views of the routed slice, on its extracted wires.
+# corner, each corner in a session of its own. The top's synthesis reads the
+# views of the slice's clock-tree stage, since only their pins matter to it.
+# Every later stage of the top reads the views of the routed slice, on its
+# extracted wires: a top tree balanced on the clock-tree views met the
+# routed slice's clock latency with 5,762 hold misses.
 define slice_views_rule
 $(slice_build)/$(1)/l2p_slice.lef: $(2) $(slice_stamps)/flow/abstract.tcl.md5 $(slice_common) $(slice_constraints)
 	@mkdir -p $$(@D)
@@ -175,7 +176,8 @@ top_eco_rounds := 2
 $(eval $(call level_flow,top))
 
 # Each stage of the top reruns when the content of the views it reads
-# changes. The two LEFs must match, since the top is routed on the first.
+# changes. The two LEFs must match, since the top is synthesized on the
+# first and laid out on the second.
 slice_view_files = $(slice_build)/$(1)/l2p_slice.lef $(foreach corner,slow typical fast,$(slice_build)/$(1)/l2p_slice_$(corner).lib)
 $(top_stamps)/views_cts.md5: $(slice_build)/abstract_cts/l2p_slice.lef
 	@mkdir -p $(@D)
@@ -185,13 +187,14 @@ $(top_stamps)/views.md5: $(slice_build)/abstract/l2p_slice.lef $(slice_build)/ab
 	@cmp $(slice_build)/abstract/l2p_slice.lef $(slice_build)/abstract_cts/l2p_slice.lef || \
 	  { echo "the routed slice's LEF differs from the one the top was routed on"; exit 1; }
 	@md5sum $(call slice_view_files,abstract) | cmp -s - $@ || md5sum $(call slice_view_files,abstract) > $@
-top_early_stages := $(addprefix $(top_build)/,1_synth.done 2_1_floorplan.odb 2_2_pdn.odb 2_3_scan_swap.odb \
-  3_1_gplace.odb 3_2_scan.odb 3_place.odb 4_cts.odb 5_1_grt.odb 5_2_route.odb)
-$(top_early_stages): private export BLOCK_VIEWS := abstract_cts
-$(top_early_stages): $(top_stamps)/views_cts.md5
-top_late_stages := $(addprefix $(top_build)/,5_3_eco_1.odb 5_3_eco.odb 5_4_hold.odb 6_final.odb)
-$(top_late_stages): private export BLOCK_VIEWS := abstract
-$(top_late_stages): $(top_stamps)/views.md5
+top_synth_stages := $(top_build)/1_synth.done
+$(top_synth_stages): private export BLOCK_VIEWS := abstract_cts
+$(top_synth_stages): $(top_stamps)/views_cts.md5
+top_layout_stages := $(addprefix $(top_build)/,2_1_floorplan.odb 2_2_pdn.odb 2_3_scan_swap.odb \
+  3_1_gplace.odb 3_2_scan.odb 3_place.odb 4_cts.odb 5_1_grt.odb 5_2_route.odb \
+  5_3_eco_1.odb 5_3_eco.odb 5_4_hold.odb 6_final.odb)
+$(top_layout_stages): private export BLOCK_VIEWS := abstract
+$(top_layout_stages): $(top_stamps)/views.md5
 
 # The project's own checks on the final layouts
 include scripts/static.mk

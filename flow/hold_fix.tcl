@@ -2,12 +2,14 @@
 #
 # Each ECO round repairs hold with a 15 ps margin, then reroutes many nets,
 # and the reroute moved scan-input hold by up to 19 ps, so every round left a
-# few endpoints short. A third round of the same kind would move hundreds of
-# cells and reroute thousands of nets again. Here each load pin whose hold
-# slack is under the margin gets delay buffers in front of it, placed beside
-# it, and only the nets near those buffers are routed again. Flat timing reads
-# hold inside a block 4 to 6 ps worse than the block alone, so the margin
-# is 8 ps.
+# few endpoints short. A third round of the same kind would resize and move
+# hundreds of cells. Here each load pin whose hold slack is under the margin
+# gets delay buffers in front of it, placed beside it, with every other cell
+# locked, and the signal nets are routed again as a whole on new guides.
+# Rerouting only the nets near the new buffers stopped every time on a pin
+# without an access point (DRT-1231) in the router's third iteration. The
+# whole reroute moves hold as an ECO round's does, so the margin is the
+# ECO's 15 ps.
 
 source [file join [file dirname [info script]] common.tcl]
 source [file join [file dirname [info script]] routing.tcl]
@@ -17,7 +19,7 @@ source [file join [file dirname [info script]] reroute.tcl]
 set source_db $build_dir/$::env(ECO_SOURCE).odb
 set source_spef $build_dir/parasitics/$::env(ECO_SOURCE).spef
 set target $::env(ECO_TARGET)
-set margin_ps 8.0
+set margin_ps 15.0
 set most_buffers_a_pin 3
 open_routing_stage $source_db
 set block [ord::get_db_block]
@@ -26,8 +28,9 @@ foreach corner {slow fast} {
 }
 report_stage ${target}_before
 
-# Register data pins under the margin at either corner. A port under the
-# margin stops the stage, since a buffer at a port is the level above's.
+# Register data pins under the margin at either corner. A buffer at a port
+# is the level above's, so a port under the margin is listed and left, and
+# a port that misses hold stops the stage.
 proc short_pins {margin} {
   set pins [dict create]
   foreach path_end [find_timing_paths -path_delay min -group_path_count 100000 -endpoint_path_count 1 \
@@ -35,7 +38,11 @@ proc short_pins {margin} {
     set pin [get_property $path_end endpoint]
     set slack [get_property $path_end slack]
     if {[get_property $pin is_port]} {
-      error "hold slack $slack ps at port [get_full_name $pin]: not a register pin"
+      if {$slack < 0} {
+        error "hold slack $slack ps at port [get_full_name $pin]: not a register pin"
+      }
+      puts "port [get_full_name $pin] at $slack ps hold slack, left to the level above"
+      continue
     }
     dict set pins [get_full_name $pin] $slack
   }
@@ -94,62 +101,26 @@ filler_placement $fill_cells
 global_connect
 check_supply_pins
 
-# Route again the nets on the new buffers' pins and on the pins of every
-# cell within 3 um of a new buffer. With the buffers' nets alone, the
-# slice's router stopped at 113 spacing and short violations on M1 and M2
-# beside the buffers, hemmed in by the neighbours' kept wires. Within
-# 0.6 um, it stopped in its third iteration with DRT-1231 on kept nets of
-# flops 1.6 and 2.0 um from a new buffer, and each retry starts the router
-# again from its first iteration. Within 3 um it still stopped there once,
-# on a scan-enable pin, so the wider reach has not yet ended a run. The
-# resizer may append a number to a buffer's name, so the new cells are
-# found by comparison.
-set reach 3000
+# Route every signal net again on new guides; clock nets keep their wires,
+# since no buffer is on them. Rerouting only the nets on the new buffers'
+# pins stopped at 113 spacing and short violations on M1 and M2 beside the
+# buffers, hemmed in by the neighbours' kept wires. Adding the nets of every
+# cell within 0.6 um, then within 3 um, of a new buffer stopped three times
+# in the router's third iteration with DRT-1231 on a kept net's pin, and
+# each retry starts the router again from its first iteration.
 set buffers {}
 foreach inst [$block getInsts] {
   if {[dict exists $existing [$inst getName]] || [[$inst getMaster] getName] in $fill_cells} continue
   lappend buffers $inst
 }
-set bin_size 5000
-set bins [dict create]
-foreach inst $buffers {
-  set box [$inst getBBox]
-  set near [list [expr {[$box xMin] - $reach}] [expr {[$box yMin] - $reach}] \
-    [expr {[$box xMax] + $reach}] [expr {[$box yMax] + $reach}]]
-  lassign $near x0 y0 x1 y1
-  # a bin more on each side, since a cell is found by its centre's bin
-  for {set x [expr {$x0 / $bin_size - 1}]} {$x <= $x1 / $bin_size + 1} {incr x} {
-    for {set y [expr {$y0 / $bin_size - 1}]} {$y <= $y1 / $bin_size + 1} {incr y} {
-      dict lappend bins $x,$y $near
-    }
+set nets {}
+foreach net [$block getNets] {
+  if {![$net isSpecial] && [$net getSigType] eq "SIGNAL"} {
+    lappend nets $net
   }
 }
-set nearby {}
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] isBlock] || [[$inst getMaster] getName] in $fill_cells} continue
-  set box [$inst getBBox]
-  set x [expr {([$box xMin] + [$box xMax]) / 2 / $bin_size}]
-  set y [expr {([$box yMin] + [$box yMax]) / 2 / $bin_size}]
-  if {![dict exists $bins $x,$y]} continue
-  foreach near [dict get $bins $x,$y] {
-    lassign $near x0 y0 x1 y1
-    if {[$box xMax] >= $x0 && [$box xMin] <= $x1 && [$box yMax] >= $y0 && [$box yMin] <= $y1} {
-      lappend nearby $inst
-      break
-    }
-  }
-}
-set nets [dict create]
-foreach inst $nearby {
-  foreach term [$inst getITerms] {
-    set net [$term getNet]
-    if {$net ne "NULL" && ![$net isSpecial]} {
-      dict set nets [$net getName] $net
-    }
-  }
-}
-puts "[llength $buffers] buffers, [llength $nearby] cells near them, [dict size $nets] nets rerouted"
-take_wires_off [dict values $nets]
+puts "[llength $buffers] buffers, [llength $nets] signal nets rerouted"
+take_wires_off $nets
 global_route -congestion_iterations 100 -congestion_report_file $reports/${target}_congestion.rpt
 route_with_access_retries $reports/${target}_drc.rpt $reports/${target}_route.log 3
 
