@@ -23,3 +23,6 @@ run,name,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells
 022,slice-signoff,signoff,24.2,0.0,-3.65,0,0,,
 023,slice-hold-fix-first-attempt,hold-fix,19.8,0.0,5.0,0,113,,
 024,top-eco-on-final-views,eco,-45.8,-525.4,-28.6,0,0,78638,
+025,top-layout-on-routed-slice-views,grt,0.1,0.0,-46.5,0,,77249,
+026,slice-hold-fix-whole-reroute,hold-fix,18.4,0.0,5.2,0,0,9589,
+027,slice-signoff-after-hold-fix,signoff,21.8,0.0,5.16,0,0,,

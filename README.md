@@ -16,12 +16,11 @@ models, the full RTL and testbench, constraints in four modes, and the flow
 from synthesis to GDS with clock trees, routing, a scripted timing ECO in
 rounds, a targeted hold fix, the final database and the hand-off views. The
 slice has been taken through the whole flow to its final database, GDS and
-views, and `signoff` has run on it in every mode (run 022): only four scan
-inputs miss, by 3.65 ps of hold. The hold fix that answers them has not yet
-run to its end (run 023). The top has been routed on the slice's clock-tree
-views (run 018), and the first round of its ECO has run on the routed
-slice's views (run 024). Its final database, GDS and `signoff` run have not
-been made. `signoff/pending` lists the misses known so far. RTL freeze is
+views, and `signoff` has run on it in every mode (run 027): every timing
+item passes (setup +21.8 ps, hold +5.2 ps), and 34 pins miss the 320 ps
+slew limit, by up to 62.6 ps, after the hold fix rerouted every signal net
+(run 026). The top has been laid out again on the routed slice's views
+(run 025). `signoff/pending` lists the misses known so far. RTL freeze is
 declared below.
 
 The picture shows the routed slice's GDS with its M5 (blue) and M6 (red)
@@ -37,16 +36,17 @@ red straps.
 | Updates accepted, spread traffic | 100% | 100% | bench `workload` |
 | Lookup latency without contention | at most 10 cycles | 8 idle, 9 worst in the run | bench `latency` |
 | MBIST of all 16 macros in parallel | at most 3,500 cycles | 2,567 on the placed netlists (own check) | `make gatesim-mbist` on placed netlists |
-| SLVT share of cells | at most 32% a level | slice 1.2% in the final database | runs/021 |
+| SLVT share of cells | at most 32% a level | slice 1.2% in the final database | runs/026 |
 | Scan chains, longest within 2% of shortest | 2% | slice 1,511 to 1,512; top 8,069 to 8,074 a whole chain | `make gatesim` on placed netlists |
 | Slice size | about 25,000 cells, 105 x 157 um | 26,189 cells synthesized, 108.70 x 162.00 um | runs/015 |
 | Top size | 34,000 cells at most (twice the estimate) | 34,693 cells synthesized | runs/017 |
 | Static IR drop, own check | 2.5% top, 0.5% slice | slice 0.89% VDD, 0.84% VSS on the final database; top not measured on this build | runs/022 |
-| Slice final timing at SS and FF, flow's mode | closed | setup +19.6 ps, hold -3.6 ps (TNS -8.3 ps) on four scan inputs after two ECO rounds | runs/021 |
+| Slice final timing at SS and FF, flow's mode | closed | setup +18.4 ps, hold +5.2 ps after two ECO rounds and the hold fix; 34 slew misses | runs/026 |
 | Top routed timing at SS and FF, flow's mode, slice's tree views | closed | setup -30.9 ps (TNS -88.2 ps), hold -35.0 ps (TNS -12,868 ps) before the ECO | runs/018 |
 | Top timing after the first ECO round, routed slice's views | closed | setup -45.8 ps (TNS -525.4 ps), hold -28.6 ps (TNS -469.5 ps), 51 slew misses at output-port buffers | runs/024 |
 | Routing | no overflow, no violation | slice: no overflow, 0 violations after the ECO; top: no overflow, 0 violations before the ECO and after its first round | runs/021, runs/017, runs/018, runs/024 |
-| Setup and hold in four modes, both levels, sign-off | closed | slice: setup +24.2 ps, hold -3.65 ps on four scan inputs (SIGNOFF OPEN, only slack open); top not run | runs/022 |
+| Setup and hold in four modes, both levels, sign-off | closed | slice: setup +21.8 ps, hold +5.16 ps, closed; top not run | runs/027 |
+| Slew, sign-off | 320 ps | slice: 34 pins over at SS, worst 382.6 ps (`electrical` fails) | runs/027 |
 | Shift, reset and MBIST simulation on the netlist | pass | placed netlists: every chain's length and polarity matched, no control output unknown, MBIST 2,567 cycles; final netlists not run | `make gatesim` |
 | Mutants caught | 85% of 30, 70% of 20 in control | top 29/30 and 20/20, slice 30/30 and 18/20 | sign-off `mutants` |
 | Coverage of lines and branches | 90% | top 99.8% and 99.5%, slice 100% and 100% | sign-off `coverage` |
@@ -71,8 +71,8 @@ the code, or by the duplicate finder, and are not fixed.
 | MBIST fault model | The macro models inject one stuck-at bit at a time | Coupling and multi-bit faults are not simulated |
 | Event queue and response return | About 70 lines of the same arbitration and queue structure | Left as written at RTL freeze |
 | ECO and hold-fix scripts | `flow/eco.tcl` keeps its own wire removal, DRT-1231 reading and legalize-and-fill steps, which `flow/reroute.tcl` and `flow/hold_fix.tcl` repeat (duplicate finder), and it reads the stage log for DRT-1231 where the hold fix reads the router's own output | A change to `flow/eco.tcl` reruns the ECO rounds of both levels, so it waits for the next change that needs one |
-| Hold fix does not finish | After DRT-1231 (a pin without access point) the router starts again from its first pass. The slice's hold fix stopped so in its third pass in every attempt: with a reach of 0.6 um on flops 1.6 and 2.0 um from a new buffer whose nets kept their wires, with 3 um on a scan-enable pin (run 023). A `make` of the slice's final database runs into it | The next run takes every signal wire off, as the ECO's first round does, or takes off the nets of pins without access points before routing |
-| Top clock tree | Balanced on the slice's clock-tree views. On the routed slice's views 5,762 endpoints miss hold before the ECO, and the repair fills a core that is 89% used (run 024) | The next top run builds its tree on the routed slice's views |
+| Hold fix makes slew misses | The hold fix routes every signal net again and repairs no slew. On the slice the nets from one driver to eight flops of the in-flight buffer detoured and 34 pins reached up to 382.6 ps against 320 ps (runs 026, 027) | A slew repair after the reroute, or the fanout split before the tree is built, reruns the stage (about 100 minutes on five threads) |
+| Top clock tree | Built on the routed slice's views since run 025, and balanced on placement estimates with the M5 wire. The global route puts its nets from M2 up and the 280 ps register tree comes out 48 ps later, so 2,109 slice-return and input-port paths miss hold by up to 46.5 ps. A hold repair on the global route's estimates buffered the slice's outputs ahead of the fork to the event queue's counters, which then missed setup by 70 ps (run 025) | The tree's estimates need the wire it is routed on, or the hold buffers go at the short paths' load pins |
 
 ## RTL freeze
 
