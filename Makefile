@@ -106,11 +106,16 @@ else
 endif
 
 # Delay buffers at the load pins that the ECO rounds left under the hold
-# margin, with only their nets routed again
+# margin, then every signal net routed again
 $$($(1)_build)/5_4_hold.odb: $$($(1)_build)/5_3_eco.odb $$($(1)_stamps)/flow/hold_fix.tcl.md5 $$($(1)_stamps)/flow/reroute.tcl.md5 $$($(1)_routing) $$($(1)_route_check) $$($(1)_common) $$($(1)_constraints)
 	@$$(call run_logged,$$($(1)_env) ECO_SOURCE=5_3_eco ECO_TARGET=5_4_hold $$(ROUTER) flow/hold_fix.tcl,$$($(1)_build)/logs/5_4_hold.log)
 
-$$($(1)_build)/6_final.odb: $$($(1)_build)/5_4_hold.odb $$($(1)_stamps)/flow/final.tcl.md5 $$($(1)_route_check) $$($(1)_common) $$($(1)_constraints)
+# Slew repair on the hold fix's extracted wires, with only the changed
+# cells' nets routed again
+$$($(1)_build)/5_5_slew.odb: $$($(1)_build)/5_4_hold.odb $$($(1)_stamps)/flow/slew_fix.tcl.md5 $$($(1)_stamps)/flow/reroute.tcl.md5 $$($(1)_routing) $$($(1)_route_check) $$($(1)_common) $$($(1)_constraints)
+	@$$(call run_logged,$$($(1)_env) ECO_SOURCE=5_4_hold ECO_TARGET=5_5_slew $$(ROUTER) flow/slew_fix.tcl,$$($(1)_build)/logs/5_5_slew.log)
+
+$$($(1)_build)/6_final.odb: $$($(1)_build)/5_5_slew.odb $$($(1)_stamps)/flow/final.tcl.md5 $$($(1)_route_check) $$($(1)_common) $$($(1)_constraints)
 	@$$(call run_logged,$$($(1)_env) SOURCE_DB=$$< $$(OPENROAD) flow/final.tcl,$$($(1)_build)/logs/6_final.log)
 
 # Stream out through the kit's KLayout technology, with the LEF paths counted
@@ -192,7 +197,7 @@ $(top_synth_stages): private export BLOCK_VIEWS := abstract_cts
 $(top_synth_stages): $(top_stamps)/views_cts.md5
 top_layout_stages := $(addprefix $(top_build)/,2_1_floorplan.odb 2_2_pdn.odb 2_3_scan_swap.odb \
   3_1_gplace.odb 3_2_scan.odb 3_place.odb 4_cts.odb 5_1_grt.odb 5_2_route.odb \
-  5_3_eco_1.odb 5_3_eco.odb 5_4_hold.odb 6_final.odb)
+  5_3_eco_1.odb 5_3_eco.odb 5_4_hold.odb 5_5_slew.odb 6_final.odb)
 $(top_layout_stages): private export BLOCK_VIEWS := abstract
 $(top_layout_stages): $(top_stamps)/views.md5
 

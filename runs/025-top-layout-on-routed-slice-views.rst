@@ -99,4 +99,7 @@ Detailed routing
 ----------------
 
 Detailed routing started from this run's global route (without the tried
-repair) on ten threads.
+repair) on ten threads and ended clean in 1 h 42 min, peak 23.1 GB. Its
+violations by iteration: 14,461, 2,254, 1,546, 84, 5, 4, 3, 3, 0. On the
+extracted wires it read setup +10.3 ps and hold -43.6 ps (TNS -8,097.4 ps).
+Run 029 takes it to a final database, GDS and sign-off.

@@ -26,3 +26,5 @@ run,name,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells
 025,top-layout-on-routed-slice-views,grt,0.1,0.0,-46.5,0,,77249,
 026,slice-hold-fix-whole-reroute,hold-fix,18.4,0.0,5.2,0,0,9589,
 027,slice-signoff-after-hold-fix,signoff,21.8,0.0,5.16,0,0,,
+028,slice-slew-fix-trial,slew-fix,18.6,0.0,4.9,0,0,9591,
+029,top-final-and-first-signoff,signoff,-86.1,-86.1,-50.1,0,0,78173,

@@ -1,0 +1,106 @@
+# Slew repair on the routed database, after the hold fix
+#
+# The hold fix routes every signal net again and repairs no slew. On the
+# slice the nets from one driver to eight flops of the in-flight buffer
+# detoured, and 34 pins reached up to 382.6 ps against the 320 ps limit.
+# Here slew and capacitance are repaired on the extracted wires, with every
+# unchanged cell locked, and only the nets of the changed cells are routed
+# again. With nothing to repair the database passes unchanged.
+
+source [file join [file dirname [info script]] common.tcl]
+source [file join [file dirname [info script]] routing.tcl]
+source [file join [file dirname [info script]] route_check.tcl]
+source [file join [file dirname [info script]] reroute.tcl]
+
+set source_db $build_dir/$::env(ECO_SOURCE).odb
+set source_spef $build_dir/parasitics/$::env(ECO_SOURCE).spef
+set target $::env(ECO_TARGET)
+open_routing_stage $source_db
+set block [ord::get_db_block]
+foreach corner {slow fast} {
+  read_spef -corner $corner $source_spef
+}
+report_stage ${target}_before
+
+set misses [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
+puts "$misses slew and capacitance misses on the extracted wires"
+if {$misses == 0} {
+  file copy -force $source_db $build_dir/$target.odb
+  file copy -force $source_spef $build_dir/parasitics/$target.spef
+  stage_log "$target written unchanged"
+  exit
+}
+
+# Note every cell's master and place, so that only new, resized or moved
+# cells lose their wires
+set before [dict create]
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+}
+
+# Repair on the extracted wires, new nets timed from placement. The resizer
+# is told that the design is not routed, as in the ECO, so that it does not
+# route each new net globally on its own.
+rename design_is_routed design_is_routed_flow
+proc design_is_routed {args} {
+  return 0
+}
+est::set_parasitics_src placement
+remove_fillers
+repair_design -slew_margin 10 -cap_margin 10
+rename design_is_routed {}
+rename design_is_routed_flow design_is_routed
+
+# Legalize the changed cells with every other cell locked, then fill again
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before $name] && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]
+      && [$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+  }
+}
+detailed_placement
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "LOCKED" && ![[$inst getMaster] isBlock]} {
+    $inst setPlacementStatus PLACED
+  }
+}
+filler_placement $fill_cells
+global_connect
+check_supply_pins
+
+# Route again the nets of the new, resized or moved cells
+set changed {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] in $fill_cells} continue
+  set name [$inst getName]
+  set now [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+  if {[dict exists $before $name] && [dict get $before $name] eq $now} continue
+  lappend changed $inst
+}
+set nets [dict create]
+foreach inst $changed {
+  foreach term [$inst getITerms] {
+    set net [$term getNet]
+    if {$net ne "NULL" && ![$net isSpecial]} {
+      dict set nets [$net getName] $net
+    }
+  }
+}
+puts "[llength $changed] cells changed, [dict size $nets] nets rerouted"
+take_wires_off [dict values $nets]
+global_route -congestion_iterations 100 -congestion_report_file $reports/${target}_congestion.rpt
+route_with_access_retries $reports/${target}_drc.rpt $reports/${target}_route.log 3
+
+write_db $build_dir/$target.odb
+stage_log "$target written"
+check_routed
+
+# Extract after writing, since extraction drops the router's patches
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $build_dir/parasitics/$target.spef
+foreach corner {slow fast} {
+  read_spef -corner $corner $build_dir/parasitics/$target.spef
+}
+report_stage ${target}_after

@@ -14,17 +14,23 @@ base and an override mask. Four hardened slices (`l2p_slice`, three
 The design is not signed off. This checkout holds the specification, the
 models, the full RTL and testbench, constraints in four modes, and the flow
 from synthesis to GDS with clock trees, routing, a scripted timing ECO in
-rounds, a targeted hold fix, the final database and the hand-off views. The
-slice has been taken through the whole flow to its final database, GDS and
+rounds, a targeted hold fix, a slew repair, the final database and the
+hand-off views. The slice has been taken through the whole flow to its final database, GDS and
 views, and `signoff` has run on it in every mode (run 027): every timing
 item passes (setup +21.8 ps, hold +5.2 ps), and 34 pins miss the 320 ps
 slew limit, by up to 62.6 ps, after the hold fix rerouted every signal net
 (run 026). The top has been laid out again on the routed slice's views
-(run 025). `signoff/pending` lists the misses known so far. RTL freeze is
-declared below.
+and routed with no violation (run 025); its final database, made from the
+routed layout without its ECO stages, and its GDS went through `signoff`
+once (run 029), which found the misses that those stages answer and
+entries missing from its sign-off file. `signoff/pending` lists the misses
+known so far. RTL freeze is declared below.
 
-The picture shows the routed slice's GDS with its M5 (blue) and M6 (red)
-supply straps. The three `fakeram_256x128` macros have no layout, so they
+![Routed top](runs/img/l2p_top_final.png)
+
+The second picture is the routed top of run 029 with each slice drawn from
+its own layout, and its M8 and M9 supply straps. The first shows the
+routed slice's GDS of run 026 with its M5 (blue) and M6 (red) supply straps. The three `fakeram_256x128` macros have no layout, so they
 are blank, and the M6 bands left open for the top's buses run between the
 red straps.
 
@@ -40,21 +46,21 @@ red straps.
 | Scan chains, longest within 2% of shortest | 2% | slice 1,511 to 1,512; top 8,069 to 8,074 a whole chain | `make gatesim` on placed netlists |
 | Slice size | about 25,000 cells, 105 x 157 um | 26,189 cells synthesized, 108.70 x 162.00 um | runs/015 |
 | Top size | 34,000 cells at most (twice the estimate) | 34,693 cells synthesized | runs/017 |
-| Static IR drop, own check | 2.5% top, 0.5% slice | slice 0.89% VDD, 0.84% VSS on the final database; top not measured on this build | runs/022 |
+| Static IR drop, own check | 2.5% top, 0.5% slice | slice 0.89% VDD, 0.84% VSS; top 2.09% VDD, 2.36% VSS | runs/029 |
 | Slice final timing at SS and FF, flow's mode | closed | setup +18.4 ps, hold +5.2 ps after two ECO rounds and the hold fix; 34 slew misses | runs/026 |
-| Top routed timing at SS and FF, flow's mode, slice's tree views | closed | setup -30.9 ps (TNS -88.2 ps), hold -35.0 ps (TNS -12,868 ps) before the ECO | runs/018 |
-| Top timing after the first ECO round, routed slice's views | closed | setup -45.8 ps (TNS -525.4 ps), hold -28.6 ps (TNS -469.5 ps), 51 slew misses at output-port buffers | runs/024 |
-| Routing | no overflow, no violation | slice: no overflow, 0 violations after the ECO; top: no overflow, 0 violations before the ECO and after its first round | runs/021, runs/017, runs/018, runs/024 |
-| Setup and hold in four modes, both levels, sign-off | closed | slice: setup +21.8 ps, hold +5.16 ps, closed; top not run | runs/027 |
-| Slew, sign-off | 320 ps | slice: 34 pins over at SS, worst 382.6 ps (`electrical` fails) | runs/027 |
-| Shift, reset and MBIST simulation on the netlist | pass | placed netlists: every chain's length and polarity matched, no control output unknown, MBIST 2,567 cycles; final netlists not run | `make gatesim` |
+| Top routed timing at SS and FF, flow's mode, routed slice's views | closed | setup +10.3 ps, hold -43.6 ps (TNS -7,807.5 ps) without the ECO stages | runs/029 |
+| Top own flat timing over the slices' netlists | closed | setup -86.1 ps on one clk-to-pclk scan hop, hold -59.8 ps (TNS -18,645.8 ps) | runs/029 |
+| Routing | no overflow, no violation | slice: no overflow, 0 violations after the hold fix; top: no overflow, 0 violations | runs/026, runs/025 |
+| Setup and hold in four modes, both levels, sign-off | closed | slice: setup +21.8 ps, hold +5.16 ps, closed (run 027); top: setup -86.1 ps, hold -50.1 ps on 1,123 endpoints (run 029) | runs/027, runs/029 |
+| Slew, sign-off | 320 ps | slice: 34 pins over at SS, worst 382.6 ps (run 027), 8 at 338.1 ps after the slew repair (run 028, not yet signed); top: 108 pins, worst 470.3 ps (run 029) | runs/027, runs/028, runs/029 |
+| Slice utilization, own check | 53% +-3 | 56.3% | runs/029 |
+| Shift, reset and MBIST simulation on the netlist | pass | slice final netlist: four chains and reset pass (`make gatesim-scan-slice gatesim-reset-slice`); top final netlist: sign-off `gatesim` 24 of 24; `make gatesim` on the top's final netlist not run | runs/029 |
 | Mutants caught | 85% of 30, 70% of 20 in control | top 29/30 and 20/20, slice 30/30 and 18/20 | sign-off `mutants` |
 | Coverage of lines and branches | 90% | top 99.8% and 99.5%, slice 100% and 100% | sign-off `coverage` |
 
-The top has twice its estimated cells, over its ceiling of 34,000. Its four
-request queues take three requests a cycle each and hold a whole request
-with its 64-bit extent mask in every entry. The routed top of run 018 has no
-GDS yet, from which its picture is drawn.
+The top has twice its estimated cells. Its four request queues take three
+requests a cycle each and hold a whole request with its 64-bit extent mask
+in every entry.
 
 ## Known weaknesses
 
@@ -70,8 +76,8 @@ the code, or by the duplicate finder, and are not fixed.
 | Top coverage, MBIST cycle count stopping at 4,095 | Unreachable | Every engine finishes in 2,567 cycles |
 | MBIST fault model | The macro models inject one stuck-at bit at a time | Coupling and multi-bit faults are not simulated |
 | Event queue and response return | About 70 lines of the same arbitration and queue structure | Left as written at RTL freeze |
-| ECO and hold-fix scripts | `flow/eco.tcl` keeps its own wire removal, DRT-1231 reading and legalize-and-fill steps, which `flow/reroute.tcl` and `flow/hold_fix.tcl` repeat (duplicate finder), and it reads the stage log for DRT-1231 where the hold fix reads the router's own output | A change to `flow/eco.tcl` reruns the ECO rounds of both levels, so it waits for the next change that needs one |
-| Hold fix makes slew misses | The hold fix routes every signal net again and repairs no slew. On the slice the nets from one driver to eight flops of the in-flight buffer detoured and 34 pins reached up to 382.6 ps against 320 ps (runs 026, 027) | A slew repair after the reroute, or the fanout split before the tree is built, reruns the stage (about 100 minutes on five threads) |
+| ECO, hold-fix and slew-fix scripts | `flow/eco.tcl` keeps its own wire removal, DRT-1231 reading and legalize-and-fill steps, which `flow/reroute.tcl` and `flow/hold_fix.tcl` repeat; `flow/slew_fix.tcl` repeats the stage opening and the extraction tail of both (duplicate finder) | A change to `flow/eco.tcl`, `flow/hold_fix.tcl` or `flow/reroute.tcl` reruns those stages on both levels, so it waits for the next change that needs one |
+| Hold fix makes slew misses | The hold fix routes every signal net again and repairs no slew. On the slice 34 pins reached up to 382.6 ps against 320 ps (runs 026, 027); the slew repair stage after it left 8 at 338.1 ps (run 028) | One net's new route detoured again; a second pass or a larger margin on rerouted nets is next |
 | Top clock tree | Built on the routed slice's views since run 025, and balanced on placement estimates with the M5 wire. The global route puts its nets from M2 up and the 280 ps register tree comes out 48 ps later, so 2,109 slice-return and input-port paths miss hold by up to 46.5 ps. A hold repair on the global route's estimates buffered the slice's outputs ahead of the fork to the event queue's counters, which then missed setup by 70 ps (run 025) | The tree's estimates need the wire it is routed on, or the hold buffers go at the short paths' load pins |
 
 ## RTL freeze
@@ -117,7 +123,7 @@ Debian's `rumur`.
 | `make ci` | The test command: sign-off of lock, design, bench and mutants at both levels, the slice flow through global placement with the floorplan check, and the early sign-off of both levels |
 | `make model` | Both Murphi models and their broken variants |
 | `make slice-place`, `make top-place` | A level through placement |
-| `make slice-final`, `make top-final` | A level through clock tree, routing, the ECO rounds, the hold fix, the final database and GDS |
+| `make slice-final`, `make top-final` | A level through clock tree, routing, the ECO rounds, the hold fix, the slew repair, the final database and GDS |
 | `make handoff` | GDS, LEF, Liberty a corner, netlist, SPEF a corner and the constraints of each mode, for both levels |
 | `make signoff` | Both levels to GDS, then `signoff` on each, the hand-off views and the own checks (`make -k signoff` goes on past a failure) |
 | `make static-checks`, `make static-selftest` | Flat timing, static drop, SLVT share, chain balance, utilization, aspect and channels on the final layouts, and each check failing on a bad case |
