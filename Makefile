@@ -190,7 +190,7 @@ $(top_stamps)/views_cts.md5: $(slice_build)/abstract_cts/l2p_slice.lef
 $(top_stamps)/views.md5: $(slice_build)/abstract/l2p_slice.lef $(slice_build)/abstract_cts/l2p_slice.lef
 	@mkdir -p $(@D)
 	@cmp $(slice_build)/abstract/l2p_slice.lef $(slice_build)/abstract_cts/l2p_slice.lef || \
-	  { echo "the routed slice's LEF differs from the one the top was routed on"; exit 1; }
+	  { echo "the routed slice's LEF differs from the clock-tree LEF that the top was synthesized on"; exit 1; }
 	@md5sum $(call slice_view_files,abstract) | cmp -s - $@ || md5sum $(call slice_view_files,abstract) > $@
 top_synth_stages := $(top_build)/1_synth.done
 $(top_synth_stages): private export BLOCK_VIEWS := abstract_cts
