@@ -6,22 +6,21 @@ if {[info exists ::env(THREADS)]} {
 set reports $build_dir/reports
 
 # Layers: the slice routes up to M6, the top up to M7 under its M8 and M9
-# mesh. The slice's clock nets stay on M4 and above, near the M5 wire that
-# its tree was built and timed on: routed from M2 up, a 60 um leaf net of
-# the in-flight buffer ran on M3 and its BUFx16f took 148 ps, 83 ps of hold
-# at global route. The top's clock nets start on M2: its global routing
-# overflowed with them from M4 up and from M2 up alike, for another cause.
+# mesh. Clock nets stay on M4 and above, near the M5 wire that the trees
+# are built and timed on. Routed from M2 up, a 60 um leaf net of the
+# slice's in-flight buffer ran on M3 and its BUFx16f took 148 ps, 83 ps of
+# hold at global route, and the top's register tree came out 48 ps later
+# than built, which cost every slice-to-top path as much hold.
 #
 # The ECO's hold repair may add a tenth of the cells. On the slice's
 # clock-tree views 5,807 endpoints of the top missed hold, mostly in the
 # event queue, and a tenth was not enough (RSZ-0060), so the top may add 30%.
+set clock_layers M4
 if {[llength [blocks]]} {
   set top_layer M7
-  set clock_layers M2
   set hold_buffer_percent 30
 } else {
   set top_layer M6
-  set clock_layers M4
   set hold_buffer_percent 10
 }
 

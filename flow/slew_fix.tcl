@@ -38,6 +38,57 @@ foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
 }
 
+# Nets whose loads miss slew on the extracted wires because the route
+# detoured. A repair on placement estimates sees the straight wire and
+# passes them: run 028 left eight pins of one net at 338 ps, its BUFx5
+# 115 um from its eight flops. Each such net gets a buffer halfway between
+# its driver and the centre of its late loads, so that each stage drives
+# half the wire.
+set slew_report $reports/${target}_extracted_slew.txt
+report_check_types -max_slew -violators > $slew_report
+set long_nets [dict create]
+set channel [open $slew_report]
+foreach line [split [read $channel] "\n"] {
+  if {[regexp {^\s*$|^max slew$|^Pin\s+Limit\s+Slew\s+Slack$|^-+$} $line]} continue
+  if {![regexp {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)$} $line -> pin_name]} {
+    close $channel
+    error "unparsed line in $slew_report: $line"
+  }
+  set term [sta::sta_to_db_pin [get_pins $pin_name]]
+  if {[$term isOutputSignal]} continue
+  set net [$term getNet]
+  dict lappend long_nets [$net getName] $pin_name
+}
+close $channel
+set half_buffer_count 0
+dict for {net_name pin_names} $long_nets {
+  set net [$block findNet $net_name]
+  set driver ""
+  foreach term [$net getITerms] {
+    if {[$term isOutputSignal]} {
+      set driver $term
+    }
+  }
+  if {$driver eq ""} continue
+  lassign [$driver getAvgXY] found driver_x driver_y
+  set load_x 0.0
+  set load_y 0.0
+  foreach pin_name $pin_names {
+    lassign [[sta::sta_to_db_pin [get_pins $pin_name]] getAvgXY] found x y
+    set load_x [expr {$load_x + $x / [llength $pin_names]}]
+    set load_y [expr {$load_y + $y / [llength $pin_names]}]
+  }
+  set units [[ord::get_db_tech] getDbUnitsPerMicron]
+  set x [expr {($driver_x + $load_x) / 2.0 / $units}]
+  set y [expr {($driver_y + $load_y) / 2.0 / $units}]
+  set name slew_half_[incr half_buffer_count]_
+  insert_buffer -net [get_nets $net_name] -load_pins [get_pins $pin_names] -buffer_cell BUFx4_ASAP7_75t_R \
+    -location [list $x $y] -buffer_name $name -net_name ${name}net
+  puts [format "%s: %d late loads %.1f um from the driver, buffer %s at (%.1f, %.1f)" $net_name [llength $pin_names] \
+    [expr {(abs($load_x - $driver_x) + abs($load_y - $driver_y)) / $units}] $name $x $y]
+}
+puts "$half_buffer_count nets split halfway"
+
 # Repair on the extracted wires, new nets timed from placement. The resizer
 # is told that the design is not routed, as in the ECO, so that it does not
 # route each new net globally on its own.

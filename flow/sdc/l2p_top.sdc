@@ -178,6 +178,17 @@ if {$sdc_mode ne "shift" && $stitched} {
   set_multicycle_path 9 -hold $hop_option $slice_scan_inputs
 }
 
+# A chain passes from a clk lockup latch into the pclk segment. Outside
+# shift, clk runs at 1 ns and the hop would get half a clk cycle, but it
+# carries no data there: the flow leaves scan_en free only to repair hold,
+# and every other mode holds scan_en low, so the pclk scan flops take their
+# functional inputs. In shift both clocks run at 10 ns and the hop is timed.
+# Its hold stays checked.
+set lockups [get_cells -quiet scan_lockup_*]
+if {$sdc_mode ne "shift" && [llength $lockups]} {
+  set_false_path -setup -from $lockups -to [get_clocks pclk]
+}
+
 # APB, 40% of the pclk period
 constrain_ports $pclk_edge 4000 \
   {apb_psel apb_penable apb_pwrite apb_paddr[*] apb_pwdata[*]} \
@@ -263,15 +274,6 @@ if {$sdc_mode eq "flow"} {
   # registers only at their scan enables, whose shift paths are timed from
   # the scan flops.
   set_false_path -from $scan_enable -to [get_clocks pclk]
-
-  # A chain passes from a clk lockup latch into the pclk segment. The flow
-  # runs clk at 1 ns, so that hop would get half a clk cycle here, while in
-  # shift both clocks run at 10 ns and the shift mode times it. Its hold
-  # stays checked.
-  set lockups [get_cells -quiet scan_lockup_*]
-  if {[llength $lockups]} {
-    set_false_path -setup -from $lockups -to [get_clocks pclk]
-  }
 
   # test_mode is a static level from the TAP, asynchronous to clk and pclk,
   # held by case analysis in every sign-off mode
