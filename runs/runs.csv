@@ -28,3 +28,7 @@ run,name,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells
 027,slice-signoff-after-hold-fix,signoff,21.8,0.0,5.16,0,0,,
 028,slice-slew-fix-trial,slew-fix,18.6,0.0,4.9,0,0,9591,
 029,top-final-and-first-signoff,signoff,-86.1,-86.1,-50.1,0,0,78173,
+030,top-clock-layers-probe,grt,0.6,0.0,-20.7,0,,78172,
+031,slice-slew-fix-halfway-buffers,slew-fix,18.6,0.0,5.1,0,0,9590,
+032,top-signoff-file,signoff-partial,,,,,,,
+033,slice-signoff-pass,signoff,19.9,0.0,5.06,0,0,,
