@@ -129,11 +129,9 @@ Debian's `rumur`.
 | `make static-checks`, `make static-selftest` | Flat timing, static drop, SLVT share, chain balance, utilization, aspect and channels on the final layouts, and each check failing on a bad case |
 | `make gatesim`, `make gatesim-selftest` | Scan shift, four-state reset and MBIST on the final netlists, and each check failing on a broken netlist |
 
-`build/` holds every result and is never committed. The top is placed, given
-its tree and routed on views of the slice's clock-tree stage, and its ECO and
-final stage read the views of the routed slice, whose LEF must equal the
-first. A build from a clean checkout therefore runs the slice through its
-tree before the top starts, and the slice to GDS before the top's ECO.
-On the current flow `signoff` has run on the slice alone (run 022). The own
-checks on final files and the hand-off need both levels, and have not been
-run.
+`build/` holds every result and is never committed. The top is synthesized
+on views of the slice's clock-tree stage and laid out on the views of the
+routed slice, whose LEF must equal the first. A build from a clean checkout
+therefore runs the slice to its final database and views before the top's
+floorplan starts, and every top stage runs again when the content of those
+views changes.
