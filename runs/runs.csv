@@ -32,3 +32,4 @@ run,name,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells
 031,slice-slew-fix-halfway-buffers,slew-fix,18.6,0.0,5.1,0,0,9590,
 032,top-signoff-file,signoff-partial,,,,,,,
 033,slice-signoff-pass,signoff,19.9,0.0,5.06,0,0,,
+034,top-relayout-clock-m4,signoff,-30.6,-129.7,-29.3,0,0,78208,

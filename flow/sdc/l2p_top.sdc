@@ -182,11 +182,16 @@ if {$sdc_mode ne "shift" && $stitched} {
 # shift, clk runs at 1 ns and the hop would get half a clk cycle, but it
 # carries no data there: the flow leaves scan_en free only to repair hold,
 # and every other mode holds scan_en low, so the pclk scan flops take their
-# functional inputs. In shift both clocks run at 10 ns and the hop is timed.
-# Its hold stays checked.
+# functional inputs. The sign-off modes bound it to one clk period like the
+# other crossings into pclk, and the flow leaves its setup out. In shift
+# both clocks run at 10 ns and the hop is timed. Its hold stays checked.
 set lockups [get_cells -quiet scan_lockup_*]
-if {$sdc_mode ne "shift" && [llength $lockups]} {
-  set_false_path -setup -from $lockups -to [get_clocks pclk]
+if {[llength $lockups]} {
+  if {$sdc_mode eq "flow"} {
+    set_false_path -setup -from $lockups -to [get_clocks pclk]
+  } elseif {$sdc_mode ne "shift"} {
+    set_max_delay -ignore_clock_latency 1000 -from $lockups -to [get_clocks pclk]
+  }
 }
 
 # APB, 40% of the pclk period

@@ -11,26 +11,25 @@ base and an override mask. Four hardened slices (`l2p_slice`, three
 
 ![Routed slice](runs/img/l2p_slice_final.png)
 
-The design is not signed off. This checkout holds the specification, the
-models, the full RTL and testbench, constraints in four modes, and the flow
-from synthesis to GDS with clock trees, routing, a scripted timing ECO in
-rounds, a targeted hold fix, a slew repair, the final database and the
-hand-off views. The slice has been taken through the whole flow to its final database, GDS and
-views, and `signoff` has run on it in every mode (run 027): every timing
-item passes (setup +21.8 ps, hold +5.2 ps), and 34 pins miss the 320 ps
-slew limit, by up to 62.6 ps, after the hold fix rerouted every signal net
-(run 026). The top has been laid out again on the routed slice's views
-and routed with no violation (run 025); its final database, made from the
-routed layout without its ECO stages, and its GDS went through `signoff`
-once (run 029), which found the misses that those stages answer and
-entries missing from its sign-off file. `signoff/pending` lists the misses
-known so far. RTL freeze is declared below.
+The slice is signed off; the top is not. This checkout holds the
+specification, the models, the full RTL and testbench, constraints in four
+modes, and the flow from synthesis to GDS with clock trees, routing, a
+scripted timing ECO in rounds, a targeted hold fix, a slew repair, the final
+database and the hand-off views. The slice has been taken through the whole
+flow, and `signoff` passes on it in every mode (SIGNOFF PASS, run 033:
+setup +19.9 ps, hold +5.06 ps, no slew miss). The top has been laid out
+again on those views with its clock nets on M4 and above, and routed with
+no violation (run 034). Its ECO stages have not run on that layout yet. A
+final database made from the routed layout without them went through
+`signoff`, which passes every check but timing, slew, clock slew, port skew
+and the drop at one tracker (run 034). `signoff/pending` lists every miss
+with its figure. RTL freeze is declared below.
 
 ![Routed top](runs/img/l2p_top_final.png)
 
-The second picture is the routed top of run 029 with each slice drawn from
-its own layout, and its M8 and M9 supply straps. The first shows the
-routed slice's GDS of run 026 with its M5 (blue) and M6 (red) supply straps. The three `fakeram_256x128` macros have no layout, so they
+The second picture is the routed top of run 034 with each slice drawn from
+its own layout, and its M8 and M9 supply straps. The first shows the signed-off
+slice's GDS of run 031 with its M5 (blue) and M6 (red) supply straps. The three `fakeram_256x128` macros have no layout, so they
 are blank, and the M6 bands left open for the top's buses run between the
 red straps.
 
@@ -42,19 +41,21 @@ red straps.
 | Updates accepted, spread traffic | 100% | 100% | bench `workload` |
 | Lookup latency without contention | at most 10 cycles | 8 idle, 9 worst in the run | bench `latency` |
 | MBIST of all 16 macros in parallel | at most 3,500 cycles | 2,567 on the placed netlists (own check) | `make gatesim-mbist` on placed netlists |
-| SLVT share of cells | at most 32% a level | slice 1.2% in the final database | runs/026 |
+| SLVT share of cells | at most 32% a level | slice 1.1%, top 3.2% in the final databases | runs/034 |
 | Scan chains, longest within 2% of shortest | 2% | slice 1,511 to 1,512; top 8,069 to 8,074 a whole chain | `make gatesim` on placed netlists |
 | Slice size | about 25,000 cells, 105 x 157 um | 26,189 cells synthesized, 108.70 x 162.00 um | runs/015 |
 | Top size | 34,000 cells at most (twice the estimate) | 34,693 cells synthesized | runs/017 |
-| Static IR drop, own check | 2.5% top, 0.5% slice | slice 0.89% VDD, 0.84% VSS; top 2.09% VDD, 2.36% VSS | runs/029 |
-| Slice final timing at SS and FF, flow's mode | closed | setup +18.4 ps, hold +5.2 ps after two ECO rounds and the hold fix; 34 slew misses | runs/026 |
-| Top routed timing at SS and FF, flow's mode, routed slice's views | closed | setup +10.3 ps, hold -43.6 ps (TNS -7,807.5 ps) without the ECO stages | runs/029 |
-| Top own flat timing over the slices' netlists | closed | setup -86.1 ps on one clk-to-pclk scan hop, hold -59.8 ps (TNS -18,645.8 ps) | runs/029 |
-| Routing | no overflow, no violation | slice: no overflow, 0 violations after the hold fix; top: no overflow, 0 violations | runs/026, runs/025 |
-| Setup and hold in four modes, both levels, sign-off | closed | slice: setup +21.8 ps, hold +5.16 ps, closed (run 027); top: setup -86.1 ps, hold -50.1 ps on 1,123 endpoints (run 029) | runs/027, runs/029 |
-| Slew, sign-off | 320 ps | slice: 34 pins over at SS, worst 382.6 ps (run 027), 8 at 338.1 ps after the slew repair (run 028, not yet signed); top: 108 pins, worst 470.3 ps (run 029) | runs/027, runs/028, runs/029 |
-| Slice utilization, own check | 53% +-3 | 56.3% | runs/029 |
-| Shift, reset and MBIST simulation on the netlist | pass | slice final netlist: four chains and reset pass (`make gatesim-scan-slice gatesim-reset-slice`); top final netlist: sign-off `gatesim` 24 of 24; `make gatesim` on the top's final netlist not run | runs/029 |
+| Static IR drop, own check | 2.5% top, 0.5% slice | slice 0.89% VDD, 0.84% VSS; top 2.09% VDD, 2.36% VSS | runs/034 |
+| Static IR drop, sign-off | 2.5% top, 0.5% slice | slice 0.29% (fed at its M6 pins); top VDD passes, VSS 2.52% at a south tracker | runs/033, runs/034 |
+| Slice final timing at SS and FF, flow's mode | closed | setup +18.6 ps, hold +5.1 ps after two ECO rounds, the hold fix and the slew repair; no slew miss | runs/031 |
+| Top routed timing at SS and FF, flow's mode, routed slice's views | closed | setup -45.6 ps (TNS -161.1 ps), hold -16.6 ps (TNS -215.9 ps) without the ECO stages | runs/034 |
+| Top own flat timing over the slices' netlists | closed | setup -30.3 ps, hold -25.3 ps (TNS -788.3 ps), without the ECO stages | runs/034 |
+| Routing | no overflow, no violation | slice: no overflow, 0 violations after the slew repair; top: no overflow, 0 violations | runs/031, runs/034 |
+| Setup and hold in four modes, both levels, sign-off | closed | slice: setup +19.9 ps, hold +5.06 ps, closed (run 033); top: setup -30.6 ps on 11 endpoints, hold -29.3 ps, 112 endpoints at FF (run 034) | runs/033, runs/034 |
+| Slew, sign-off | 320 ps | slice: none over, worst 293.5 ps (run 033); top: 122 pins at SS, worst 438.7 ps at a port buffer (run 034) | runs/033, runs/034 |
+| Clock slew and port skew, sign-off | 60 ps, 50 ps | slice: 49.6 ps, 30.3 ps (run 033); top: 33 clock pins over, worst 103.2 ps; port skew 69.3 ps (run 034) | runs/033, runs/034 |
+| Slice utilization, own check | 53% +-3 | 56.3% | runs/034 |
+| Shift, reset and MBIST simulation on the netlist | pass | slice final netlist: four chains and reset pass (`make gatesim-scan-slice gatesim-reset-slice`, on run 031's netlist); sign-off `gatesim` 24 of 24 at both levels; `make gatesim` on the top's final netlist not run | runs/033, runs/029 |
 | Mutants caught | 85% of 30, 70% of 20 in control | top 29/30 and 20/20, slice 30/30 and 18/20 | sign-off `mutants` |
 | Coverage of lines and branches | 90% | top 99.8% and 99.5%, slice 100% and 100% | sign-off `coverage` |
 
@@ -77,8 +78,8 @@ the code, or by the duplicate finder, and are not fixed.
 | MBIST fault model | The macro models inject one stuck-at bit at a time | Coupling and multi-bit faults are not simulated |
 | Event queue and response return | About 70 lines of the same arbitration and queue structure | Left as written at RTL freeze |
 | ECO, hold-fix and slew-fix scripts | `flow/eco.tcl` keeps its own wire removal, DRT-1231 reading and legalize-and-fill steps, which `flow/reroute.tcl` and `flow/hold_fix.tcl` repeat; `flow/slew_fix.tcl` repeats the stage opening and the extraction tail of both (duplicate finder) | A change to `flow/eco.tcl`, `flow/hold_fix.tcl` or `flow/reroute.tcl` reruns those stages on both levels, so it waits for the next change that needs one |
-| Hold fix makes slew misses | The hold fix routes every signal net again and repairs no slew. On the slice 34 pins reached up to 382.6 ps against 320 ps (runs 026, 027); the slew repair stage after it left 8 at 338.1 ps (run 028) | One net's new route detoured again; a second pass or a larger margin on rerouted nets is next |
-| Top clock tree | Built on the routed slice's views since run 025, and balanced on placement estimates with the M5 wire. The global route puts its nets from M2 up and the 280 ps register tree comes out 48 ps later, so 2,109 slice-return and input-port paths miss hold by up to 46.5 ps. A hold repair on the global route's estimates buffered the slice's outputs ahead of the fork to the event queue's counters, which then missed setup by 70 ps (run 025) | The tree's estimates need the wire it is routed on, or the hold buffers go at the short paths' load pins |
+| Top ECO legalization | The top's first ECO round on run 034's layout placed 398 hold buffers, 34 slew buffers and 23 clock buffers, but its legalization with every unchanged cell locked moved 4,669 cells by up to 114.3 um, so every signal net was to be routed again (run 034) | Stopped before its reroute, which takes about two hours; the cause is not yet known |
+| Slew repair report parsing | `flow/slew_fix.tcl` reads `report_check_types -max_slew -violators` line by line and stops on any line it cannot parse, such as a pin name long enough to wrap | A stop, not a silent pass; the report's `-no_line_splits` option goes in at the next change that reruns the stage |
 
 ## RTL freeze
 
