@@ -91,6 +91,11 @@ through ``signoff`` in every mode with ``--record``, and through
      - failed: the lockup hop into pclk had a false path in the sign-off
        modes, which leaves a crossing without a bound
 
+The run's ``drc`` and ``mutants`` checks had not finished after 84 minutes,
+when the run was stopped at the end of the session, so this run has no
+verdict, and its figures were not recorded in ``runs/signoff.csv``. Run
+029's ``drc`` and ``mutants`` passed on the previous layout of the top.
+
 The ``lock`` check had nothing to compare in the copy outside the build
 folder, and reported N/A. ``flow/sdc/l2p_top.sdc`` now bounds the lockup
 hop with ``set_max_delay -ignore_clock_latency 1000`` in func, capture and
