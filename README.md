@@ -21,8 +21,10 @@ setup +19.9 ps, hold +5.06 ps, no slew miss). The top has been laid out
 again on those views with its clock nets on M4 and above, and routed with
 no violation (run 034). Its ECO stages have not run on that layout yet. A
 final database made from the routed layout without them went through
-`signoff`, which passes every check but timing, slew, clock slew, port skew
-and the drop at one tracker (run 034). `signoff/pending` lists every miss
+`signoff` (run 034). Timing, slew, clock slew, port skew and the drop at one
+tracker missed; `constrained` failed on the scan hop into pclk, which the
+constraints now bound; `drc` and `mutants` had not finished when the run
+was stopped; every other check passed. `signoff/pending` lists every miss
 with its figure. RTL freeze is declared below.
 
 ![Routed top](runs/img/l2p_top_final.png)
