@@ -79,9 +79,15 @@ add_pdn_connect -grid top -layers {M8 M9} -cut_pitch 0.114
 define_pdn_grid -name slices -macro -cells l2p_slice -grid_over_boundary
 add_pdn_connect -grid slices -layers {M6 M7} -cut_pitch {0.34 0.08}
 
-# Join the trackers' M4 rails from the spine's M5 straps
+# Join the trackers' M4 rails from M5 straps at half the spine's pitch,
+# three pairs across a tracker's 8.36 um, each landed on the spine's M6
+# straps. With the spine's 5.4 um M5 straps alone, a tracker met them with
+# one or two pairs, and sign-off's static drop read 2.52% of VSS against
+# 2.5% beside the south trackers.
 define_pdn_grid -name trackers -macro -cells fakeregfile_128x64 -halo {1.0 1.0 1.0 1.0}
+add_pdn_stripe -grid trackers -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -offset 1.2
 add_pdn_connect -grid trackers -layers {M4 M5}
+add_pdn_connect -grid trackers -layers {M5 M6}
 
 # Guard each slice on M5 and M6 while the grid is built. pdngen cuts its
 # core straps only where a slice obstructs the layer, so without the guards
