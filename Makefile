@@ -17,8 +17,10 @@ kit_lefs := $(kit)/lef/asap7_tech_1x_201209.lef $(foreach vt,R L SL,$(kit)/lef/a
 kit_gds := $(foreach vt,R L SL,$(kit)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 PYTHON_EXE ?= /opt/eda/bin/python3
 
-# Detailed routing, the ECO and the hold fix run on ten threads
-ROUTER := THREADS=10 openroad -no_init -no_splash -exit -threads 10
+# Detailed routing and the ECO stages run on a fixed number of threads a
+# level, since the router's result depends on it: ten for the slice, eight
+# for the top, whose detailed routing runs beside the slice's ECO stages
+router = THREADS=$(1) openroad -no_init -no_splash -exit -threads $(1)
 
 # Slice
 slice_design := l2p_slice
@@ -30,6 +32,7 @@ slice_scan_clocks := clk
 slice_block_lefs :=
 slice_block_gds :=
 slice_eco_rounds := 2
+slice_router_threads := 10
 
 .PHONY: all FORCE
 .DELETE_ON_ERROR:
@@ -90,16 +93,16 @@ $$($(1)_build)/5_1_grt.odb: $$($(1)_build)/4_cts.odb $$($(1)_stamps)/flow/global
 	@$$(call run_logged,$$($(1)_env) $$(OPENROAD) flow/global_route.tcl,$$($(1)_build)/logs/5_1_grt.log)
 
 $$($(1)_build)/5_2_route.odb: $$($(1)_build)/5_1_grt.odb $$($(1)_stamps)/flow/detail_route.tcl.md5 $$($(1)_routing) $$($(1)_route_check) $$($(1)_common) $$($(1)_constraints)
-	@$$(call run_logged,$$($(1)_env) $$(ROUTER) flow/detail_route.tcl,$$($(1)_build)/logs/5_2_route.log)
+	@$$(call run_logged,$$($(1)_env) $$(call router,$$($(1)_router_threads)) flow/detail_route.tcl,$$($(1)_build)/logs/5_2_route.log)
 
 # The ECO in rounds, each on the last one's extracted wires: LEVEL_eco_rounds
 # is 1 or 2
 $$($(1)_build)/5_3_eco_1.odb: $$($(1)_build)/5_2_route.odb $$($(1)_stamps)/flow/eco.tcl.md5 $$($(1)_routing) $$($(1)_route_check) $$($(1)_common) $$($(1)_constraints)
-	@$$(call run_logged,$$($(1)_env) ECO_SOURCE=5_2_route ECO_TARGET=5_3_eco_1 $$(ROUTER) flow/eco.tcl,$$($(1)_build)/logs/5_3_eco_1.log)
+	@$$(call run_logged,$$($(1)_env) ECO_SOURCE=5_2_route ECO_TARGET=5_3_eco_1 $$(call router,$$($(1)_router_threads)) flow/eco.tcl,$$($(1)_build)/logs/5_3_eco_1.log)
 
 $$($(1)_build)/5_3_eco.odb: $$($(1)_build)/5_3_eco_1.odb $$($(1)_stamps)/flow/eco.tcl.md5 $$($(1)_routing) $$($(1)_route_check) $$($(1)_common) $$($(1)_constraints)
 ifeq ($$($(1)_eco_rounds),2)
-	@$$(call run_logged,$$($(1)_env) ECO_SOURCE=5_3_eco_1 ECO_TARGET=5_3_eco $$(ROUTER) flow/eco.tcl,$$($(1)_build)/logs/5_3_eco.log)
+	@$$(call run_logged,$$($(1)_env) ECO_SOURCE=5_3_eco_1 ECO_TARGET=5_3_eco $$(call router,$$($(1)_router_threads)) flow/eco.tcl,$$($(1)_build)/logs/5_3_eco.log)
 else
 	cp $$($(1)_build)/parasitics/5_3_eco_1.spef $$($(1)_build)/parasitics/5_3_eco.spef
 	cp $$< $$@
@@ -108,12 +111,12 @@ endif
 # Delay buffers at the load pins that the ECO rounds left under the hold
 # margin, then every signal net routed again
 $$($(1)_build)/5_4_hold.odb: $$($(1)_build)/5_3_eco.odb $$($(1)_stamps)/flow/hold_fix.tcl.md5 $$($(1)_stamps)/flow/reroute.tcl.md5 $$($(1)_routing) $$($(1)_route_check) $$($(1)_common) $$($(1)_constraints)
-	@$$(call run_logged,$$($(1)_env) ECO_SOURCE=5_3_eco ECO_TARGET=5_4_hold $$(ROUTER) flow/hold_fix.tcl,$$($(1)_build)/logs/5_4_hold.log)
+	@$$(call run_logged,$$($(1)_env) ECO_SOURCE=5_3_eco ECO_TARGET=5_4_hold $$(call router,$$($(1)_router_threads)) flow/hold_fix.tcl,$$($(1)_build)/logs/5_4_hold.log)
 
 # Slew repair on the hold fix's extracted wires, with only the changed
 # cells' nets routed again
 $$($(1)_build)/5_5_slew.odb: $$($(1)_build)/5_4_hold.odb $$($(1)_stamps)/flow/slew_fix.tcl.md5 $$($(1)_stamps)/flow/reroute.tcl.md5 $$($(1)_routing) $$($(1)_route_check) $$($(1)_common) $$($(1)_constraints)
-	@$$(call run_logged,$$($(1)_env) ECO_SOURCE=5_4_hold ECO_TARGET=5_5_slew $$(ROUTER) flow/slew_fix.tcl,$$($(1)_build)/logs/5_5_slew.log)
+	@$$(call run_logged,$$($(1)_env) ECO_SOURCE=5_4_hold ECO_TARGET=5_5_slew $$(call router,$$($(1)_router_threads)) flow/slew_fix.tcl,$$($(1)_build)/logs/5_5_slew.log)
 
 $$($(1)_build)/6_final.odb: $$($(1)_build)/5_5_slew.odb $$($(1)_stamps)/flow/final.tcl.md5 $$($(1)_route_check) $$($(1)_common) $$($(1)_constraints)
 	@$$(call run_logged,$$($(1)_env) SOURCE_DB=$$< $$(OPENROAD) flow/final.tcl,$$($(1)_build)/logs/6_final.log)
@@ -148,24 +151,29 @@ $(eval $(call level_flow,slice))
 # Views of the slice for the top: an abstract LEF and one Liberty file a
 # corner, each corner in a session of its own. The top's synthesis reads the
 # views of the slice's clock-tree stage, since only their pins matter to it.
-# Every later stage of the top reads the views of the routed slice, on its
-# extracted wires: a top tree balanced on the clock-tree views met the
-# routed slice's clock latency with 5,762 hold misses.
+# The top's layout reads the views of the routed slice, on its extracted
+# wires: a top tree balanced on the clock-tree views met the routed slice's
+# clock latency with 5,762 hold misses. The stages up to detailed routing
+# read the views of the slice's detailed routing, so that they run beside
+# the slice's ECO stages; the top's ECO stages and everything after them
+# read the views of the final slice, and repair on its timing.
 define slice_views_rule
 $(slice_build)/$(1)/l2p_slice.lef: $(2) $(slice_stamps)/flow/abstract.tcl.md5 $(slice_common) $(slice_constraints)
 	@mkdir -p $$(@D)
 	@for corner in slow typical fast; do \
-	  $$(call run_logged,$(slice_env) VIEW_NAME=$(1) EXTRACTED=$(3) CORNER=$$$$corner CLOCK_TREE_BUILT=1 SOURCE_DB=$(2) $(OPENROAD) flow/abstract.tcl,$(slice_build)/logs/$(1)_$$$$corner.log); \
+	  $$(call run_logged,$(slice_env) VIEW_NAME=$(1) EXTRACTED=$(3) SPEF_FILE=$(4) CORNER=$$$$corner CLOCK_TREE_BUILT=1 SOURCE_DB=$(2) $(OPENROAD) flow/abstract.tcl,$(slice_build)/logs/$(1)_$$$$corner.log); \
 	done
 endef
 slice_abstract_source ?= $(slice_build)/6_final.odb
 slice_cts_views_source ?= $(slice_build)/4_cts.odb
 slice_abstract_extracted ?= 1
-$(eval $(call slice_views_rule,abstract,$(slice_abstract_source),$(slice_abstract_extracted)))
-$(eval $(call slice_views_rule,abstract_cts,$(slice_cts_views_source),0))
-.PHONY: slice-abstract slice-cts-views
+$(eval $(call slice_views_rule,abstract,$(slice_abstract_source),$(slice_abstract_extracted),))
+$(eval $(call slice_views_rule,abstract_cts,$(slice_cts_views_source),0,))
+$(eval $(call slice_views_rule,abstract_route,$(slice_build)/5_2_route.odb,1,$(slice_build)/parasitics/5_2_route.spef))
+.PHONY: slice-abstract slice-cts-views slice-route-views
 slice-abstract: $(slice_build)/abstract/l2p_slice.lef
 slice-cts-views: $(slice_build)/abstract_cts/l2p_slice.lef
+slice-route-views: $(slice_build)/abstract_route/l2p_slice.lef
 
 # Top, on the slice's views
 top_design := l2p_top
@@ -177,6 +185,7 @@ top_scan_clocks := clk pclk
 top_block_lefs := $(slice_build)/abstract/l2p_slice.lef
 top_block_gds := $(slice_build)/6_final.gds
 top_eco_rounds := 2
+top_router_threads := 8
 
 $(eval $(call level_flow,top))
 
@@ -187,19 +196,27 @@ slice_view_files = $(slice_build)/$(1)/l2p_slice.lef $(foreach corner,slow typic
 $(top_stamps)/views_cts.md5: $(slice_build)/abstract_cts/l2p_slice.lef
 	@mkdir -p $(@D)
 	@md5sum $(call slice_view_files,abstract_cts) | cmp -s - $@ || md5sum $(call slice_view_files,abstract_cts) > $@
-$(top_stamps)/views.md5: $(slice_build)/abstract/l2p_slice.lef $(slice_build)/abstract_cts/l2p_slice.lef
-	@mkdir -p $(@D)
-	@cmp $(slice_build)/abstract/l2p_slice.lef $(slice_build)/abstract_cts/l2p_slice.lef || \
-	  { echo "the routed slice's LEF differs from the clock-tree LEF that the top was synthesized on"; exit 1; }
-	@md5sum $(call slice_view_files,abstract) | cmp -s - $@ || md5sum $(call slice_view_files,abstract) > $@
+define top_views_rule
+$(top_stamps)/$(1).md5: $(slice_build)/$(2)/l2p_slice.lef $(slice_build)/abstract_cts/l2p_slice.lef
+	@mkdir -p $$(@D)
+	@cmp $(slice_build)/$(2)/l2p_slice.lef $(slice_build)/abstract_cts/l2p_slice.lef || \
+	  { echo "the slice's LEF in $(2) differs from the clock-tree LEF that the top was synthesized on"; exit 1; }
+	@md5sum $$(call slice_view_files,$(2)) | cmp -s - $$@ || md5sum $$(call slice_view_files,$(2)) > $$@
+endef
+$(eval $(call top_views_rule,views_route,abstract_route))
+$(eval $(call top_views_rule,views,abstract))
 top_synth_stages := $(top_build)/1_synth.done
 $(top_synth_stages): private export BLOCK_VIEWS := abstract_cts
 $(top_synth_stages): $(top_stamps)/views_cts.md5
 top_layout_stages := $(addprefix $(top_build)/,2_1_floorplan.odb 2_2_pdn.odb 2_3_scan_swap.odb \
-  3_1_gplace.odb 3_2_scan.odb 3_place.odb 4_cts.odb 5_1_grt.odb 5_2_route.odb \
-  5_3_eco_1.odb 5_3_eco.odb 5_4_hold.odb 5_5_slew.odb 6_final.odb)
-$(top_layout_stages): private export BLOCK_VIEWS := abstract
-$(top_layout_stages): $(top_stamps)/views.md5
+  3_1_gplace.odb 3_2_scan.odb 3_place.odb 4_cts.odb 5_1_grt.odb 5_2_route.odb)
+$(top_layout_stages): private export BLOCK_VIEWS := abstract_route
+$(top_layout_stages): $(top_stamps)/views_route.md5
+top_eco_stages := $(addprefix $(top_build)/,5_3_eco_1.odb 5_3_eco.odb 5_4_hold.odb 5_5_slew.odb 6_final.odb)
+$(top_eco_stages): private export BLOCK_VIEWS := abstract
+$(top_eco_stages): $(top_stamps)/views.md5
+# The top's stream-out merges the final slice's layout
+$(top_build)/6_final.gds: $(top_block_gds)
 
 # The project's own checks on the final layouts
 include scripts/static.mk

@@ -19,9 +19,13 @@ if {[info exists ::env(CLOCK_TREE_BUILT)] && $::env(CLOCK_TREE_BUILT)} {
 read_constraints $::env(SDC_FILE)
 set_flow_rc
 
-# Take the final extraction for a routed source, else placement estimates
+# Take the final extraction for a routed source, or the extraction that
+# SPEF_FILE names, else placement estimates
 if {$::env(EXTRACTED)} {
   set spef $build_dir/parasitics/$corner.spef
+  if {[info exists ::env(SPEF_FILE)] && $::env(SPEF_FILE) ne ""} {
+    set spef $::env(SPEF_FILE)
+  }
   read_spef $spef
   puts "parasitics from $spef"
 } else {

@@ -133,8 +133,12 @@ Debian's `rumur`.
 | `make gatesim`, `make gatesim-selftest` | Scan shift, four-state reset and MBIST on the final netlists, and each check failing on a broken netlist |
 
 `build/` holds every result and is never committed. The top is synthesized
-on views of the slice's clock-tree stage and laid out on the views of the
-routed slice, whose LEF must equal the first. A build from a clean checkout
-therefore runs the slice to its final database and views before the top's
-floorplan starts, and every top stage runs again when the content of those
-views changes.
+on views of the slice's clock-tree stage. Its layout up to detailed routing
+reads the views of the slice's detailed routing, on that stage's extracted
+wires, and its ECO stages, final database and GDS read the views of the
+final slice; each LEF must equal the first. A build from a clean checkout
+therefore starts the top's floorplan once the slice is routed, and runs the
+top's floorplan to detailed routing beside the slice's ECO stages. Every top
+stage runs again when the content of the views it reads changes. Detailed
+routing and the ECO stages run on ten threads at the slice and eight at the
+top, since the router's result depends on the thread count.
