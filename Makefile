@@ -46,7 +46,8 @@ all: slice-place
 # and flow/pdn_LEVEL.tcl.
 define level_flow
 $(1)_stamps := $$($(1)_build)/stamps
-$(1)_env := DESIGN=$$($(1)_design) BUILD_DIR=$$($(1)_build) SDC_FILE=$$($(1)_sdc) BLOCKS="$$($(1)_blocks)" SCAN_CLOCKS="$$($(1)_scan_clocks)"
+$(1)_env := DESIGN=$$($(1)_design) BUILD_DIR=$$($(1)_build) SDC_FILE=$$($(1)_sdc) BLOCKS="$$($(1)_blocks)" SCAN_CLOCKS="$$($(1)_scan_clocks)" \
+  GRT_HOLD_MARGIN=$$($(1)_grt_hold_margin)
 $(1)_common := $$($(1)_stamps)/flow/common.tcl.md5
 $(1)_constraints := $$($(1)_stamps)/$$($(1)_sdc).md5
 
@@ -186,6 +187,8 @@ top_block_lefs := $(slice_build)/abstract/l2p_slice.lef
 top_block_gds := $(slice_build)/6_final.gds
 top_eco_rounds := 2
 top_router_threads := 8
+# Hold repaired on the global routes with this margin, in ps
+top_grt_hold_margin := 15
 
 $(eval $(call level_flow,top))
 

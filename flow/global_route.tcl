@@ -30,6 +30,27 @@ global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/5_1_congestion_timing.rpt
 
+# Where the level asks for it (GRT_HOLD_MARGIN, in ps), repair hold on the
+# global routes before detailed routing. At the top, hold repaired on
+# placement estimates came out at -15 ps on the global routes with 5,193
+# endpoints under a 15 ps margin, and the ECO after detailed routing then
+# changed so many cells that every net was routed again. The old nets keep
+# their global-route parasitics and the new ones are estimated from
+# placement, since hold repair that routes each new buffer globally places
+# about one buffer in ten seconds. The incremental global route starts
+# before the repair, so that it knows the new buffers' nets when
+# legalization moves their cells (it crashed in GlobalRouter::addDirtyNet
+# when started after), and routes them with the rest.
+if {[info exists ::env(GRT_HOLD_MARGIN)] && $::env(GRT_HOLD_MARGIN) ne ""} {
+  estimate_parasitics -global_routing
+  global_route -start_incremental
+  est::set_parasitics_src placement
+  repair_timing -hold -hold_margin $::env(GRT_HOLD_MARGIN) -max_buffer_percent $hold_buffer_percent
+  detailed_placement
+  global_route -end_incremental -congestion_report_file $reports/5_1_congestion_hold.rpt
+  est::set_parasitics_src global_routing
+}
+
 # Fill the rows before detailed routing, so that the router sees the
 # decap cells' shapes. The kit has no antenna rules.
 set_placement_padding -global -left 0 -right 0
