@@ -47,7 +47,7 @@ all: slice-place
 define level_flow
 $(1)_stamps := $$($(1)_build)/stamps
 $(1)_env := DESIGN=$$($(1)_design) BUILD_DIR=$$($(1)_build) SDC_FILE=$$($(1)_sdc) BLOCKS="$$($(1)_blocks)" SCAN_CLOCKS="$$($(1)_scan_clocks)" \
-  GRT_HOLD_MARGIN=$$($(1)_grt_hold_margin)
+  GRT_HOLD_MARGIN=$$($(1)_grt_hold_margin) POST_ROUTE_HOLD_MARGIN=$$($(1)_post_route_hold_margin)
 $(1)_common := $$($(1)_stamps)/flow/common.tcl.md5
 $(1)_constraints := $$($(1)_stamps)/$$($(1)_sdc).md5
 
@@ -185,10 +185,14 @@ top_blocks := l2p_slice
 top_scan_clocks := clk pclk
 top_block_lefs := $(slice_build)/abstract/l2p_slice.lef
 top_block_gds := $(slice_build)/6_final.gds
-top_eco_rounds := 2
+# One ECO round at the top: with hold repaired on its global routes, a round
+# changes few cells and routes again only the nets around them
+top_eco_rounds := 1
 top_router_threads := 8
-# Hold repaired on the global routes with this margin, in ps
+# Hold repaired on the global routes with this margin, in ps, and after
+# detailed routing with a smaller one (the slice's stages use 15 ps)
 top_grt_hold_margin := 15
+top_post_route_hold_margin := 10
 
 $(eval $(call level_flow,top))
 

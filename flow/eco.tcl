@@ -62,7 +62,14 @@ foreach inst [$block getInsts] {
 
 # Repair with the fill taken out, unchanged cells locked in place, then
 # fill again before routing. Rerouting the changed nets moved hold by up to
-# 20 ps, so hold gets a 15 ps margin.
+# 20 ps, so hold gets a 15 ps margin, or the margin that the level sets in
+# POST_ROUTE_HOLD_MARGIN (ps). The top repairs hold with a 15 ps margin on
+# its global routes, and a second 15 ps margin after detailed routing would
+# take in again every endpoint that the first repair left just above it.
+set hold_margin_ps 15
+if {[info exists ::env(POST_ROUTE_HOLD_MARGIN)] && $::env(POST_ROUTE_HOLD_MARGIN) ne ""} {
+  set hold_margin_ps $::env(POST_ROUTE_HOLD_MARGIN)
+}
 remove_fillers
 
 # Buffer each far clock pin beside it
@@ -99,7 +106,7 @@ est::set_parasitics_src placement
 # against the 320 ps limit, so slew and capacitance get a 10% margin.
 repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -skip_last_gasp -repair_tns 100
-repair_timing -hold -hold_margin 15 -max_buffer_percent $hold_buffer_percent
+repair_timing -hold -hold_margin $hold_margin_ps -max_buffer_percent $hold_buffer_percent
 rename design_is_routed {}
 rename design_is_routed_flow design_is_routed
 foreach inst [$block getInsts] {

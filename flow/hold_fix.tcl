@@ -20,6 +20,10 @@ set source_db $build_dir/$::env(ECO_SOURCE).odb
 set source_spef $build_dir/parasitics/$::env(ECO_SOURCE).spef
 set target $::env(ECO_TARGET)
 set margin_ps 15.0
+# or the margin that the level sets, as in the ECO rounds
+if {[info exists ::env(POST_ROUTE_HOLD_MARGIN)] && $::env(POST_ROUTE_HOLD_MARGIN) ne ""} {
+  set margin_ps $::env(POST_ROUTE_HOLD_MARGIN)
+}
 set most_buffers_a_pin 3
 open_routing_stage $source_db
 set block [ord::get_db_block]
