@@ -26,7 +26,11 @@ if {$mode eq "func"} {
       continue
     }
     lassign $line chain position inverting cell name
+    # The database keeps a bus bit's brackets escaped in the name
     set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+      set inst [$block findInst [string map {[ \\[ ] \\]} $name]]
+    }
     if {$inst eq "NULL"} {
       error "chain $chain position $position: no instance $name in the final layout"
     }

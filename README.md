@@ -80,7 +80,8 @@ the code, or by the duplicate finder, and are not fixed.
 | MBIST fault model | The macro models inject one stuck-at bit at a time | Coupling and multi-bit faults are not simulated |
 | Event queue and response return | About 70 lines of the same arbitration and queue structure | Left as written at RTL freeze |
 | ECO, hold-fix and slew-fix scripts | `flow/eco.tcl` keeps its own wire removal, DRT-1231 reading and legalize-and-fill steps, which `flow/reroute.tcl` and `flow/hold_fix.tcl` repeat; `flow/slew_fix.tcl` repeats the stage opening and the extraction tail of both (duplicate finder) | A change to `flow/eco.tcl`, `flow/hold_fix.tcl` or `flow/reroute.tcl` reruns those stages on both levels, so it waits for the next change that needs one |
-| Top ECO legalization | The top's first ECO round on run 034's layout placed 398 hold buffers, 34 slew buffers and 23 clock buffers, but its legalization with every unchanged cell locked moved 4,669 cells by up to 114.3 um, so every signal net was to be routed again (run 034) | Stopped before its reroute, which takes about two hours; the cause is not yet known |
+| Level settings outside the stamps | The router's threads, the ECO rounds and the hold margins of each level (`Makefile`: `LEVEL_router_threads`, `LEVEL_eco_rounds`, `LEVEL_grt_hold_margin`, `LEVEL_post_route_hold_margin`) reach the scripts through the environment, and a stage reruns only when the content of a script, the constraints or the views it reads changes | A change of one of these settings needs the stages that read it removed by hand; a stamp of them would rerun every built stage at its first build |
+| Dates set by hand | The slice's stamps of `flow/global_route.tcl`, `flow/eco.tcl` and `flow/hold_fix.tcl` were dated back after changes that leave the slice's commands as they were (the top's hold repair on its global routes and the top's hold margin), and its global-route database after a rebuild that gave the same DEF (runs/035) | A build from a clean checkout runs the slice as run 035 did |
 | Slew repair report parsing | `flow/slew_fix.tcl` reads `report_check_types -max_slew -violators` line by line and stops on any line it cannot parse, such as a pin name long enough to wrap | A stop, not a silent pass; the report's `-no_line_splits` option goes in at the next change that reruns the stage |
 
 ## RTL freeze
