@@ -65,3 +65,14 @@ the slice runs both scripts exactly as before. The slice's stages read:
    * - Hold fix
      - setup +18.4 ps, hold +5.2 ps
      - the same (run 026)
+
+The slice's slew repair then read setup +18.6 ps and hold +5.1 ps, run
+031's figures, and ``signoff run signoff/l2p_slice.toml -j 6 --record``
+on the rebuilt slice gave ``SIGNOFF PASS l2p_slice: 27 passed`` in
+20 minutes, with setup +19.9 ps and hold +5.063 ps. Its recorded figures
+are those of run 033 to the last digit, so ``runs/signoff.csv`` did not
+change. The slice's scan and reset simulations on the rebuilt netlist
+passed (``make gatesim-scan-slice gatesim-reset-slice``), and its hand-off
+folder was written once ``flow/handoff.tcl`` looked up the chain's flops by
+their escaped names as well; it had stopped at the first flop,
+``u_march.fail_addr[0]_reg``.

@@ -33,3 +33,7 @@ run,name,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells
 032,top-signoff-file,signoff-partial,,,,,,,
 033,slice-signoff-pass,signoff,19.9,0.0,5.06,0,0,,
 034,top-relayout-clock-m4,signoff,-30.6,-129.7,-29.3,0,0,78208,
+035,rebuild-and-route-views,signoff,19.9,0.0,5.06,0,0,9590,
+036,top-tracker-grid,pdn,,,,,,,
+037,top-hold-on-global-routes,grt,-49.4,-86.0,-6.2,0,,78596,
+038,top-route-and-eco-round,route,-57.8,-489.6,-7.9,0,0,78596,
