@@ -18,8 +18,9 @@ kit_gds := $(foreach vt,R L SL,$(kit)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 PYTHON_EXE ?= /opt/eda/bin/python3
 
 # Detailed routing and the ECO stages run on a fixed number of threads a
-# level, since the router's result depends on it: ten for the slice, eight
-# for the top, whose detailed routing runs beside the slice's ECO stages
+# level, since the router's result depends on it: ten for the slice and
+# twelve for the top, which leave three cores for the other level's lighter
+# stages and for probes
 router = THREADS=$(1) openroad -no_init -no_splash -exit -threads $(1)
 
 # Slice
@@ -47,13 +48,21 @@ all: slice-place
 define level_flow
 $(1)_stamps := $$($(1)_build)/stamps
 $(1)_env := DESIGN=$$($(1)_design) BUILD_DIR=$$($(1)_build) SDC_FILE=$$($(1)_sdc) BLOCKS="$$($(1)_blocks)" SCAN_CLOCKS="$$($(1)_scan_clocks)" \
-  GRT_HOLD_MARGIN=$$($(1)_grt_hold_margin) POST_ROUTE_HOLD_MARGIN=$$($(1)_post_route_hold_margin)
+  GRT_HOLD_MARGIN=$$($(1)_grt_hold_margin) POST_ROUTE_HOLD_MARGIN=$$($(1)_post_route_hold_margin) \
+  ECO_REROUTE=$$($(1)_eco_reroute)
 $(1)_common := $$($(1)_stamps)/flow/common.tcl.md5
 $(1)_constraints := $$($(1)_stamps)/$$($(1)_sdc).md5
 
 $$($(1)_stamps)/%.md5: FORCE
 	@mkdir -p $$(@D)
 	@md5sum $$* | cmp -s - $$@ || md5sum $$* > $$@
+
+# A database's stamp holds its checksum and changes only with its content,
+# so that a stage which writes the same database again does not rerun the
+# stages after it. Each stage reads the database before it through its stamp.
+$$($(1)_stamps)/db/%.md5: $$($(1)_build)/% FORCE
+	@mkdir -p $$(@D)
+	@md5sum < $$< | cmp -s - $$@ || md5sum < $$< > $$@
 
 $$($(1)_stamps)/rtl.md5: FORCE
 	@mkdir -p $$(@D)
@@ -69,62 +78,62 @@ $$($(1)_build)/1_synth.v: $$($(1)_build)/1_synth.done ;
 $$($(1)_build)/2_1_floorplan.odb: $$($(1)_build)/1_synth.v $$($(1)_stamps)/flow/floorplan_$(1).tcl.md5 $$($(1)_common)
 	@$$(call run_logged,$$($(1)_env) $$(OPENROAD) flow/floorplan_$(1).tcl,$$($(1)_build)/logs/2_1_floorplan.log)
 
-$$($(1)_build)/2_2_pdn.odb: $$($(1)_build)/2_1_floorplan.odb $$($(1)_stamps)/flow/pdn_$(1).tcl.md5 $$($(1)_common)
+$$($(1)_build)/2_2_pdn.odb: $$($(1)_stamps)/db/2_1_floorplan.odb.md5 $$($(1)_stamps)/flow/pdn_$(1).tcl.md5 $$($(1)_common)
 	@$$(call run_logged,$$($(1)_env) $$(OPENROAD) flow/pdn_$(1).tcl,$$($(1)_build)/logs/2_2_pdn.log)
 
-$$($(1)_build)/2_3_scan_swap.odb: $$($(1)_build)/2_2_pdn.odb $$($(1)_stamps)/flow/scan.tcl.md5 $$($(1)_common)
+$$($(1)_build)/2_3_scan_swap.odb: $$($(1)_stamps)/db/2_2_pdn.odb.md5 $$($(1)_stamps)/flow/scan.tcl.md5 $$($(1)_common)
 	@$$(call run_logged,$$($(1)_env) SCAN_STEP=swap $$(OPENROAD) flow/scan.tcl,$$($(1)_build)/logs/2_3_scan_swap.log)
 
-$$($(1)_build)/3_1_gplace.odb: $$($(1)_build)/2_3_scan_swap.odb $$($(1)_stamps)/flow/place.tcl.md5 $$($(1)_common) $$($(1)_constraints)
+$$($(1)_build)/3_1_gplace.odb: $$($(1)_stamps)/db/2_3_scan_swap.odb.md5 $$($(1)_stamps)/flow/place.tcl.md5 $$($(1)_common) $$($(1)_constraints)
 	@$$(call run_logged,$$($(1)_env) PLACE_STEP=global $$(OPENROAD) flow/place.tcl,$$($(1)_build)/logs/3_1_gplace.log)
 
-$$($(1)_build)/3_2_scan.odb: $$($(1)_build)/3_1_gplace.odb $$($(1)_stamps)/flow/scan.tcl.md5 $$($(1)_common) $$($(1)_constraints)
+$$($(1)_build)/3_2_scan.odb: $$($(1)_stamps)/db/3_1_gplace.odb.md5 $$($(1)_stamps)/flow/scan.tcl.md5 $$($(1)_common) $$($(1)_constraints)
 	@$$(call run_logged,$$($(1)_env) SCAN_STEP=stitch $$(OPENROAD) flow/scan.tcl,$$($(1)_build)/logs/3_2_scan.log)
 
-$$($(1)_build)/3_place.odb: $$($(1)_build)/3_2_scan.odb $$($(1)_stamps)/flow/place.tcl.md5 $$($(1)_common) $$($(1)_constraints)
+$$($(1)_build)/3_place.odb: $$($(1)_stamps)/db/3_2_scan.odb.md5 $$($(1)_stamps)/flow/place.tcl.md5 $$($(1)_common) $$($(1)_constraints)
 	@$$(call run_logged,$$($(1)_env) PLACE_STEP=detail $$(OPENROAD) flow/place.tcl,$$($(1)_build)/logs/3_3_place.log)
 
-$$($(1)_build)/4_cts.odb: $$($(1)_build)/3_place.odb $$($(1)_stamps)/flow/cts.tcl.md5 $$($(1)_common) $$($(1)_constraints)
+$$($(1)_build)/4_cts.odb: $$($(1)_stamps)/db/3_place.odb.md5 $$($(1)_stamps)/flow/cts.tcl.md5 $$($(1)_common) $$($(1)_constraints)
 	@$$(call run_logged,$$($(1)_env) $$(OPENROAD) flow/cts.tcl,$$($(1)_build)/logs/4_cts.log)
 
 $(1)_routing := $$($(1)_stamps)/flow/routing.tcl.md5
 $(1)_route_check := $$($(1)_stamps)/flow/route_check.tcl.md5
 
-$$($(1)_build)/5_1_grt.odb: $$($(1)_build)/4_cts.odb $$($(1)_stamps)/flow/global_route.tcl.md5 $$($(1)_routing) $$($(1)_common) $$($(1)_constraints)
+$$($(1)_build)/5_1_grt.odb: $$($(1)_stamps)/db/4_cts.odb.md5 $$($(1)_stamps)/flow/global_route.tcl.md5 $$($(1)_routing) $$($(1)_common) $$($(1)_constraints)
 	@$$(call run_logged,$$($(1)_env) $$(OPENROAD) flow/global_route.tcl,$$($(1)_build)/logs/5_1_grt.log)
 
-$$($(1)_build)/5_2_route.odb: $$($(1)_build)/5_1_grt.odb $$($(1)_stamps)/flow/detail_route.tcl.md5 $$($(1)_routing) $$($(1)_route_check) $$($(1)_common) $$($(1)_constraints)
+$$($(1)_build)/5_2_route.odb: $$($(1)_stamps)/db/5_1_grt.odb.md5 $$($(1)_stamps)/flow/detail_route.tcl.md5 $$($(1)_routing) $$($(1)_route_check) $$($(1)_common) $$($(1)_constraints)
 	@$$(call run_logged,$$($(1)_env) $$(call router,$$($(1)_router_threads)) flow/detail_route.tcl,$$($(1)_build)/logs/5_2_route.log)
 
 # The ECO in rounds, each on the last one's extracted wires: LEVEL_eco_rounds
 # is 1 or 2
-$$($(1)_build)/5_3_eco_1.odb: $$($(1)_build)/5_2_route.odb $$($(1)_stamps)/flow/eco.tcl.md5 $$($(1)_routing) $$($(1)_route_check) $$($(1)_common) $$($(1)_constraints)
+$$($(1)_build)/5_3_eco_1.odb: $$($(1)_stamps)/db/5_2_route.odb.md5 $$($(1)_stamps)/flow/eco.tcl.md5 $$($(1)_routing) $$($(1)_route_check) $$($(1)_common) $$($(1)_constraints)
 	@$$(call run_logged,$$($(1)_env) ECO_SOURCE=5_2_route ECO_TARGET=5_3_eco_1 $$(call router,$$($(1)_router_threads)) flow/eco.tcl,$$($(1)_build)/logs/5_3_eco_1.log)
 
-$$($(1)_build)/5_3_eco.odb: $$($(1)_build)/5_3_eco_1.odb $$($(1)_stamps)/flow/eco.tcl.md5 $$($(1)_routing) $$($(1)_route_check) $$($(1)_common) $$($(1)_constraints)
+$$($(1)_build)/5_3_eco.odb: $$($(1)_stamps)/db/5_3_eco_1.odb.md5 $$($(1)_stamps)/flow/eco.tcl.md5 $$($(1)_routing) $$($(1)_route_check) $$($(1)_common) $$($(1)_constraints)
 ifeq ($$($(1)_eco_rounds),2)
 	@$$(call run_logged,$$($(1)_env) ECO_SOURCE=5_3_eco_1 ECO_TARGET=5_3_eco $$(call router,$$($(1)_router_threads)) flow/eco.tcl,$$($(1)_build)/logs/5_3_eco.log)
 else
 	cp $$($(1)_build)/parasitics/5_3_eco_1.spef $$($(1)_build)/parasitics/5_3_eco.spef
-	cp $$< $$@
+	cp $$($(1)_build)/5_3_eco_1.odb $$@
 endif
 
 # Delay buffers at the load pins that the ECO rounds left under the hold
 # margin, then every signal net routed again
-$$($(1)_build)/5_4_hold.odb: $$($(1)_build)/5_3_eco.odb $$($(1)_stamps)/flow/hold_fix.tcl.md5 $$($(1)_stamps)/flow/reroute.tcl.md5 $$($(1)_routing) $$($(1)_route_check) $$($(1)_common) $$($(1)_constraints)
+$$($(1)_build)/5_4_hold.odb: $$($(1)_stamps)/db/5_3_eco.odb.md5 $$($(1)_stamps)/flow/hold_fix.tcl.md5 $$($(1)_stamps)/flow/reroute.tcl.md5 $$($(1)_routing) $$($(1)_route_check) $$($(1)_common) $$($(1)_constraints)
 	@$$(call run_logged,$$($(1)_env) ECO_SOURCE=5_3_eco ECO_TARGET=5_4_hold $$(call router,$$($(1)_router_threads)) flow/hold_fix.tcl,$$($(1)_build)/logs/5_4_hold.log)
 
 # Slew repair on the hold fix's extracted wires, with only the changed
 # cells' nets routed again
-$$($(1)_build)/5_5_slew.odb: $$($(1)_build)/5_4_hold.odb $$($(1)_stamps)/flow/slew_fix.tcl.md5 $$($(1)_stamps)/flow/reroute.tcl.md5 $$($(1)_routing) $$($(1)_route_check) $$($(1)_common) $$($(1)_constraints)
+$$($(1)_build)/5_5_slew.odb: $$($(1)_stamps)/db/5_4_hold.odb.md5 $$($(1)_stamps)/flow/slew_fix.tcl.md5 $$($(1)_stamps)/flow/reroute.tcl.md5 $$($(1)_routing) $$($(1)_route_check) $$($(1)_common) $$($(1)_constraints)
 	@$$(call run_logged,$$($(1)_env) ECO_SOURCE=5_4_hold ECO_TARGET=5_5_slew $$(call router,$$($(1)_router_threads)) flow/slew_fix.tcl,$$($(1)_build)/logs/5_5_slew.log)
 
-$$($(1)_build)/6_final.odb: $$($(1)_build)/5_5_slew.odb $$($(1)_stamps)/flow/final.tcl.md5 $$($(1)_route_check) $$($(1)_common) $$($(1)_constraints)
-	@$$(call run_logged,$$($(1)_env) SOURCE_DB=$$< $$(OPENROAD) flow/final.tcl,$$($(1)_build)/logs/6_final.log)
+$$($(1)_build)/6_final.odb: $$($(1)_stamps)/db/5_5_slew.odb.md5 $$($(1)_stamps)/flow/final.tcl.md5 $$($(1)_route_check) $$($(1)_common) $$($(1)_constraints)
+	@$$(call run_logged,$$($(1)_env) SOURCE_DB=$$($(1)_build)/5_5_slew.odb $$(OPENROAD) flow/final.tcl,$$($(1)_build)/logs/6_final.log)
 
 # Stream out through the kit's KLayout technology, with the LEF paths counted
 # from the build folder where the DEF lies
-$$($(1)_build)/6_final.gds: $$($(1)_build)/6_final.odb
+$$($(1)_build)/6_final.gds: $$($(1)_stamps)/db/6_final.odb.md5
 	@$$(PYTHON_EXE) $$(FLOW_HOME)/util/generate_klayout_tech.py --template $$(kit)/KLayout/asap7.lyt \
 	  --output $$($(1)_build)/klayout.lyt --reference-dir $$($(1)_build) \
 	  --lef-files $$(kit_lefs) $$($(1)_block_lefs)
@@ -159,7 +168,7 @@ $(eval $(call level_flow,slice))
 # the slice's ECO stages; the top's ECO stages and everything after them
 # read the views of the final slice, and repair on its timing.
 define slice_views_rule
-$(slice_build)/$(1)/l2p_slice.lef: $(2) $(slice_stamps)/flow/abstract.tcl.md5 $(slice_common) $(slice_constraints)
+$(slice_build)/$(1)/l2p_slice.lef: $(slice_stamps)/db/$(notdir $(2)).md5 $(slice_stamps)/flow/abstract.tcl.md5 $(slice_common) $(slice_constraints)
 	@mkdir -p $$(@D)
 	@for corner in slow typical fast; do \
 	  $$(call run_logged,$(slice_env) VIEW_NAME=$(1) EXTRACTED=$(3) SPEF_FILE=$(4) CORNER=$$$$corner CLOCK_TREE_BUILT=1 SOURCE_DB=$(2) $(OPENROAD) flow/abstract.tcl,$(slice_build)/logs/$(1)_$$$$corner.log); \
@@ -188,7 +197,10 @@ top_block_gds := $(slice_build)/6_final.gds
 # One ECO round at the top: with hold repaired on its global routes, a round
 # changes few cells and routes again only the nets around them
 top_eco_rounds := 1
-top_router_threads := 8
+# and routes every signal net again in it, as its kept wires hemmed the
+# rerouted ones in
+top_eco_reroute := whole
+top_router_threads := 12
 # Hold repaired on the global routes with this margin, in ps, and after
 # detailed routing with a smaller one (the slice's stages use 15 ps)
 top_grt_hold_margin := 15
@@ -277,10 +289,10 @@ ci:
 # Views of the top for chip integration, each corner in a session of its own
 .PHONY: top-abstract
 top-abstract: $(top_build)/abstract/l2p_top.lef
-$(top_build)/abstract/l2p_top.lef: $(top_build)/6_final.odb $(top_stamps)/flow/abstract.tcl.md5 $(top_common) $(top_constraints)
+$(top_build)/abstract/l2p_top.lef: $(top_stamps)/db/6_final.odb.md5 $(top_stamps)/flow/abstract.tcl.md5 $(top_common) $(top_constraints)
 	@mkdir -p $(@D)
 	@for corner in slow typical fast; do \
-	  $(call run_logged,$(top_env) VIEW_NAME=abstract EXTRACTED=1 CORNER=$$corner CLOCK_TREE_BUILT=1 SOURCE_DB=$< $(OPENROAD) flow/abstract.tcl,$(top_build)/logs/abstract_$$corner.log); \
+	  $(call run_logged,$(top_env) VIEW_NAME=abstract EXTRACTED=1 CORNER=$$corner CLOCK_TREE_BUILT=1 SOURCE_DB=$(top_build)/6_final.odb $(OPENROAD) flow/abstract.tcl,$(top_build)/logs/abstract_$$corner.log); \
 	done
 
 # Hand-off: GDS, LEF, Liberty a corner, netlist, parasitics a corner and the
