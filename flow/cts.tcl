@@ -162,6 +162,251 @@ read_constraints $::env(SDC_FILE)
 set_flow_rc
 estimate_parasitics -placement
 
+# Bring the registers on port paths to within the port-skew window of their
+# clock's mean arrival (sign-off: 5% of the period, 50 ps at 1 GHz). The tree
+# builder balances a gated branch against the free ones only coarsely: on the
+# top it put four delay buffers ahead of the gates of the lookup request's
+# skid registers, which arrived 70 ps after the mean, and clocked the update
+# skid registers 36 ps before it. A register is off when it arrives more than
+# port_balance_ps from the mean. On its clock path, the highest branch whose
+# port registers are all off on the same side by at least half of that, and
+# make up at least half of the registers that it clocks, is taken, no higher
+# than the first clock gate, so that other registers keep their place in the
+# tree. A late branch moves one buffer nearer the root, onto the input net of
+# the buffer that drives it, unless a port register under it would then be
+# off early; an early branch gets a clock buffer ahead of it, kept unless a
+# port register under it would then be off late. Only the functional clock
+# is balanced: the window of the slower clocks is ten times wider.
+set port_balance_ps 30.0
+set port_balance_rounds 6
+set port_balance_clocks {clk}
+set port_balance_buffer BUFx8_ASAP7_75t_L
+set port_balance_buffers 0
+
+proc port_registers {} {
+  set registers [dict create]
+  # Scan and reset inputs reach every register but carry no data in the
+  # functional modes, where sign-off measures port skew with scan_en held
+  set data_inputs {}
+  foreach port [all_inputs -no_clocks] {
+    set name [get_full_name $port]
+    if {![string match scan_* $name] && $name ni {rst_n trst_n presetn}} {
+      lappend data_inputs $port
+    }
+  }
+  set data_outputs {}
+  foreach port [all_outputs] {
+    if {![string match scan_* [get_full_name $port]]} {
+      lappend data_outputs $port
+    }
+  }
+  # A search's path ends last only until the next search
+  foreach path_end [find_timing_paths -from $data_inputs -path_delay max -group_path_count 1000000 \
+                      -endpoint_path_count 1 -unique_paths_to_endpoint] {
+    add_port_register registers [get_property $path_end endpoint]
+  }
+  foreach path_end [find_timing_paths -to $data_outputs -path_delay max -group_path_count 1000000 \
+                      -endpoint_path_count 1000000] {
+    add_port_register registers [get_property $path_end startpoint]
+  }
+  return $registers
+}
+
+proc add_port_register {registers_name pin} {
+  upvar 1 $registers_name registers
+  if {[get_property $pin is_port]} return
+  set cell [get_cells -of_objects $pin]
+  set clock_pins [get_pins -of_objects $cell -filter "is_register_clock == 1"]
+  if {[llength $clock_pins] == 1} {
+    dict set registers [get_full_name $cell] [get_full_name $clock_pins]
+  }
+}
+
+# The clock cells from a register's clock pin to the root, leaf first, each
+# as {instance input-iterm}
+proc clock_path {iterm} {
+  set path {}
+  for {set depth 0} {$depth < 64} {incr depth} {
+    set net [$iterm getNet]
+    if {$net eq "NULL"} break
+    set driver ""
+    foreach term [$net getITerms] {
+      if {[$term isOutputSignal]} { set driver [$term getInst] }
+    }
+    if {$driver eq ""} break
+    set input ""
+    foreach term [$driver getITerms] {
+      if {[$term isInputSignal] && [[$term getMTerm] getName] in {A CLK}} { set input $term }
+    }
+    if {$input eq ""} break
+    lappend path [list $driver $input]
+    set iterm $input
+  }
+  return $path
+}
+
+proc sta_pin {iterm} {
+  return [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+}
+
+proc is_clock_buffer {inst} {
+  return [string match BUF* [[$inst getMaster] getName]]
+}
+
+# Registers clocked through each clock cell, over every register's clock pin
+proc registers_under {} {
+  set count [dict create]
+  foreach pin [get_pins -hierarchical * -filter "is_register_clock == 1"] {
+    foreach step [clock_path [sta::sta_to_db_pin $pin]] {
+      dict incr count [[lindex $step 0] getName]
+    }
+  }
+  return $count
+}
+
+proc balance_port_registers {threshold rounds clocks} {
+  set block [ord::get_db_block]
+  set inserted [dict create]
+  set moved 0
+  for {set round 1} {$round <= $rounds} {incr round} {
+    estimate_parasitics -placement
+    set registers [port_registers]
+    set all_under [registers_under]
+    set by_clock [dict create]
+    set arrival [dict create]
+    set path_of [dict create]
+    dict for {name clock_pin} $registers {
+      set pin [get_pins $clock_pin]
+      set pin_clocks [get_property $pin clocks]
+      if {[llength $pin_clocks] != 1} continue
+      set clock [get_full_name [lindex $pin_clocks 0]]
+      if {$clock ni $clocks} continue
+      dict set arrival $name [get_property $pin arrival_max_rise]
+      dict lappend by_clock $clock $name
+      dict set path_of $name [clock_path [sta::sta_to_db_pin $pin]]
+    }
+    set moves 0
+    dict for {clock names} $by_clock {
+      set sum 0.0
+      foreach name $names { set sum [expr {$sum + [dict get $arrival $name]}] }
+      set mean [expr {$sum / [llength $names]}]
+      # Port registers under each clock cell
+      set under [dict create]
+      foreach name $names {
+        foreach step [dict get $path_of $name] {
+          dict lappend under [[lindex $step 0] getName] $name
+        }
+      }
+      set late {}
+      set early {}
+      set chosen [dict create]
+      foreach name $names {
+        set offset [expr {[dict get $arrival $name] - $mean}]
+        if {abs($offset) <= $threshold} continue
+        set sign [expr {$offset > 0 ? 1 : -1}]
+        if {$sign > 0} { lappend late $name } else { lappend early $name }
+        set pick ""
+        foreach step [dict get $path_of $name] {
+          set inst [lindex $step 0]
+          if {[dict exists $inserted [$inst getName]]} break
+          set port_names [dict get $under [$inst getName]]
+          if {2 * [llength $port_names] < [dict get $all_under [$inst getName]]} break
+          set all_off 1
+          foreach other $port_names {
+            if {$sign * ([dict get $arrival $other] - $mean) <= $threshold / 2} { set all_off 0; break }
+          }
+          if {!$all_off} break
+          set pick $step
+          if {![is_clock_buffer $inst]} break
+        }
+        if {$pick ne ""} { dict set chosen [[lindex $pick 0] getName] [list $sign {*}$pick] }
+      }
+      puts [format "port balance round %d, clock %s: %d port registers, mean %.1f ps, %d more than %.0f ps after it, %d before" \
+              $round $clock [llength $names] $mean [llength $late] $threshold [llength $early]]
+      dict for {inst_name choice} $chosen {
+        lassign $choice sign inst input
+        set times {}
+        foreach other [dict get $under $inst_name] {
+          lappend times [dict get $arrival $other]
+        }
+        set times [lsort -real $times]
+        if {$sign < 0} {
+          # An early branch gets a clock buffer ahead of it, kept only if
+          # none of its port registers then arrives too late
+          set before_ps [get_property [sta_pin $input] arrival_max_rise]
+          set name clkbuf_port_balance_[incr ::port_balance_buffers]
+          set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $::port_balance_buffer] $name]
+          set net [odb::dbNet_create $block ${name}_net]
+          $net setSigType CLOCK
+          set feed [$input getNet]
+          [$buffer findITerm A] connect $feed
+          $input disconnect
+          $input connect $net
+          [$buffer findITerm Y] connect $net
+          lassign [$input getAvgXY] found x y
+          $buffer setLocation [expr {int($x)}] [expr {int($y)}]
+          $buffer setPlacementStatus PLACED
+          estimate_parasitics -placement
+          set step_ps [expr {[get_property [sta_pin $input] arrival_max_rise] - $before_ps}]
+          if {[lindex $times end] + $step_ps > $mean + $threshold} {
+            $input disconnect
+            $input connect $feed
+            odb::dbInst_destroy $buffer
+            odb::dbNet_destroy $net
+            puts [format "  %s: a buffer (%.1f ps) ahead would put a register %.1f ps after the mean; left" \
+                    $inst_name $step_ps [expr {[lindex $times end] + $step_ps - $mean}]]
+            continue
+          }
+          dict set inserted $inst_name 1
+          incr moves
+          puts [format "  %s (%d port registers of %d) behind new buffer %s, %.1f ps later" \
+                  $inst_name [llength $times] [dict get $all_under $inst_name] $name $step_ps]
+          continue
+        }
+        # A late branch moves onto the input net of the buffer that drives it
+        set feed_driver ""
+        foreach term [[$input getNet] getITerms] {
+          if {[$term isOutputSignal]} { set feed_driver [$term getInst] }
+        }
+        if {$feed_driver eq "" || ![is_clock_buffer $feed_driver]} {
+          puts "  $inst_name: not fed by a buffer; left"
+          continue
+        }
+        set out_pin [get_pins [$feed_driver getName]/Y]
+        set in_pin [get_pins [$feed_driver getName]/A]
+        set step_ps [expr {[get_property $out_pin arrival_max_rise] - [get_property $in_pin arrival_max_rise]}]
+        if {[lindex $times 0] - $step_ps < $mean - $threshold} {
+          puts [format "  %s: one buffer (%.1f ps) earlier would put a register %.1f ps before the mean; left" \
+                  $inst_name $step_ps [expr {$mean - ([lindex $times 0] - $step_ps)}]]
+          continue
+        }
+        set new_net [[$feed_driver findITerm A] getNet]
+        $input disconnect
+        $input connect $new_net
+        incr moves
+        puts [format "  %s (%d port registers of %d) moved from %s to %s, %.1f ps earlier" \
+                $inst_name [llength $times] [dict get $all_under $inst_name] \
+                [$feed_driver getName] [$new_net getName] $step_ps]
+      }
+      if {!$moves || $round == $rounds} {
+        foreach name $names {
+          set offset [expr {[dict get $arrival $name] - $mean}]
+          if {abs($offset) > $threshold} {
+            puts [format "  left %+.1f ps from the mean: %s" $offset $name]
+          }
+        }
+      }
+    }
+    incr moved $moves
+    if {!$moves} break
+  }
+  return $moved
+}
+
+puts "[balance_port_registers $port_balance_ps $port_balance_rounds $port_balance_clocks] clock branches moved for port skew"
+global_connect
+estimate_parasitics -placement
+
 set_placement_padding -global -left 1 -right 1
 detailed_placement
 set_placement_padding -global -left 0 -right 0
