@@ -3,9 +3,14 @@ include = "signoff/l2p_top.limits.toml"
 design = "designs/l2p_top.json"
 patience = 4
 
+# The layout judged: the final database, or with -D stage=NAME a routed
+# stage's database for a trial of some checks with --only
+[vars]
+stage = "6_final"
+
 [files]
 synth = "build/l2p_top/1_synth.v"
-odb = "build/l2p_top/6_final.odb"
+odb = "build/l2p_top/$stage.odb"
 gds = "build/l2p_top/6_final.gds"
 
 [[mode]]

@@ -80,9 +80,10 @@ the code, or by the duplicate finder, and are not fixed.
 | MBIST fault model | The macro models inject one stuck-at bit at a time | Coupling and multi-bit faults are not simulated |
 | Event queue and response return | About 70 lines of the same arbitration and queue structure | Left as written at RTL freeze |
 | ECO, hold-fix and slew-fix scripts | `flow/eco.tcl` keeps its own wire removal, DRT-1231 reading and legalize-and-fill steps, which `flow/reroute.tcl` and `flow/hold_fix.tcl` repeat; `flow/slew_fix.tcl` repeats the stage opening and the extraction tail of both (duplicate finder) | A change to `flow/eco.tcl`, `flow/hold_fix.tcl` or `flow/reroute.tcl` reruns those stages on both levels, so it waits for the next change that needs one |
-| Top ECO reroute | On the kept wires of run 038's routed top, the ECO round's reroute of 4,615 nets began with 23,153 violations on every layer, 2,181 after its second pass, and 18,981 at 80% of its third, when the run was stopped after 1 h 14 min (runs/038) | The round had not finished when the run was stopped; the next run lets it finish and reads where the violations lie |
-| Level settings outside the stamps | The router's threads, the ECO rounds and the hold margins of each level (`Makefile`: `LEVEL_router_threads`, `LEVEL_eco_rounds`, `LEVEL_grt_hold_margin`, `LEVEL_post_route_hold_margin`) reach the scripts through the environment, and a stage reruns only when the content of a script, the constraints or the views it reads changes | A change of one of these settings needs the stages that read it removed by hand; a stamp of them would rerun every built stage at its first build |
-| Dates set by hand | The slice's stamps of `flow/global_route.tcl`, `flow/eco.tcl` and `flow/hold_fix.tcl` were dated back after changes that leave the slice's commands as they were (the top's hold repair on its global routes and the top's hold margin), and its global-route database after a rebuild that gave the same DEF (runs/035) | A build from a clean checkout runs the slice as run 035 did |
+| ECO reroute on kept wires | On the kept wires of run 038's routed top, the ECO round's reroute of 4,615 nets had 23,153 violations after the router's first pass, 2,181 after its second and 18,981 at 80% of its third, the same in runs 038 and 039; the slice's second round took 52 minutes where its whole routing took 23 (run 021). Where the violations lie was not read. | The top now routes every signal net again in its ECO round (`ECO_REROUTE=whole`, runs/039). The slice keeps the partial reroute of its second round, which is signed off. |
+| Top west data ports | The 492 data ports lie on the west edge beside slices 0 and 1, whose area has no rows, so each port net crosses a slice on M6 to a port buffer at the spine's edge, 115 to 157 um away. Output buffers reached 420 ps of slew after routing (runs/038) and input buffers' inputs 438.7 ps (runs/034). | The ECO's design repair resizes and buffers the outputs; an input net is driven by the port's driving cell and can take no buffer over the slice. Not changed yet. |
+| Level settings outside the stamps | The router's threads, the ECO rounds, the ECO reroute and the hold margins of each level (`Makefile`: `LEVEL_router_threads`, `LEVEL_eco_rounds`, `LEVEL_eco_reroute`, `LEVEL_grt_hold_margin`, `LEVEL_post_route_hold_margin`) reach the scripts through the environment, and a stage reruns only when the content of a script, the constraints or the views it reads changes | A change of one of these settings needs the stages that read it removed by hand; a stamp of them would rerun every built stage at its first build |
+| Dates set by hand | The slice's stamps of `flow/global_route.tcl`, `flow/eco.tcl` and `flow/hold_fix.tcl` were dated back after changes that leave the slice's commands as they were (the top's hold repair on its global routes and the top's hold margin), and its global-route database after a rebuild that gave the same DEF (runs/035). When the database stamps came in, each was written once from its database's checksum and given that database's date (runs/040). | A build from a clean checkout runs the slice as run 035 did. Since the database stamps, a stage that writes the same database again stops the chain without any date being set by hand. |
 | Slew repair report parsing | `flow/slew_fix.tcl` reads `report_check_types -max_slew -violators` line by line and stops on any line it cannot parse, such as a pin name long enough to wrap | A stop, not a silent pass; the report's `-no_line_splits` option goes in at the next change that reruns the stage |
 
 ## RTL freeze
@@ -141,6 +142,8 @@ wires, and its ECO stages, final database and GDS read the views of the
 final slice; each LEF must equal the first. A build from a clean checkout
 therefore starts the top's floorplan once the slice is routed, and runs the
 top's floorplan to detailed routing beside the slice's ECO stages. Every top
-stage runs again when the content of the views it reads changes. Detailed
-routing and the ECO stages run on ten threads at the slice and eight at the
-top, since the router's result depends on the thread count.
+stage runs again when the content of the views it reads changes. Each stage
+reads the database before it through a checksum stamp, so a stage that
+writes the same database again stops the chain there. Detailed routing and
+the ECO stages run on ten threads at the slice and twelve at the top, since
+the router's result depends on the thread count.
