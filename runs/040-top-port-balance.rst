@@ -95,3 +95,64 @@ The same stage on the slice's placed database found no port register off
 by more than 30 ps (1,028 registers, mean 320.8 ps) and wrote a database
 byte for byte equal to run 035's. With the database stamps of the
 Makefile, the slice's later stages did not run again.
+
+The top through ``make``
+------------------------
+
+The database stamps of the Makefile came in with this run. Each stamp of
+a database already built was written once from its checksum and given the
+database's date, so that the built stages stayed built.
+
+With the change committed, ``make -j3 build/l2p_top/6_final.gds`` ran the
+slice's clock tree again, which gave a byte-identical database and stopped
+there, and the slice's two ECO rounds, whose script had changed for the
+top's whole reroute: both gave byte-identical databases, so nothing after
+them ran. The top ran from its clock tree, with twelve router threads.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Result
+   * - Clock tree (placement estimates)
+     - the same seven moves and four fill skid registers left as in the trial; setup -2.0 ps (TNS -5.1 ps), hold +0.8 ps
+   * - Global route, after the hold repair
+     - setup +0.2 ps, hold +2.8 ps, no overflow; the database equals the trial's byte for byte
+   * - Detailed route
+     - 0 violations in 1 h 27 min (15,459, 2,430, 1,693, 67, 3, 3, 0), beside the slice's second ECO round for its first 1 h 20 min; peak 23 GB with 41 to 43 GB in use on the machine
+   * - Extracted, flow's mode
+     - setup -54.0 ps (TNS -1,197.6 ps) on paths from the slices into ``u_event_queue``, hold -4.4 ps (TNS -6.1 ps); 248 pins over the slew limit, the worst output-port buffers (``output6254/Y`` 446.1 ps) and 2-input gates fed by one net (``_39416_/A2`` 423.1 ps)
+
+Sign-off's timing checks on the routed database
+-----------------------------------------------
+
+``signoff run signoff/l2p_top.toml --only slack,clocks,electrical -D
+stage=5_2_route -j 3`` judged the routed database before the ECO round (32
+minutes). It is a trial of three groups on a database that is not the
+final one, not a sign-off.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Run 040, routed
+     - Run 034, final before any ECO
+   * - Port skew, clk, SS / TT / FF
+     - 45.7 / 33.8 / 35.7 ps, 0 of 673 registers over 50 ps (pass); worst ``u_response_return.g_slice[2].entry[221]_reg``
+     - 69.3 ps at SS, 73 of 673 over
+   * - Clock slew at TT
+     - 22 of 8,407 pins over 60 ps, worst ``u_distributor.fill_skid[42]_reg/CLK`` 197.4 ps, behind the long-wire buffer of the fill skid branch
+     - 33 over, worst 103.2 ps
+   * - Setup, SS
+     - -52.9 ps on 69 of 17,564 endpoints, worst ``demo_ready`` to ``u_event_queue.g_slice[3].read_pointer[0]_reg``
+     - -30.6 ps on 11
+   * - Hold, FF
+     - -4.2 ps on 2 of 17,548 endpoints, ``fill_data[41]`` to ``u_distributor.fill_skid[41]_reg``
+     - -29.3 ps at SS, -25.6 ps at FF on 112
+   * - Slew, SS
+     - 230 pins over 320 ps, worst ``output6254/Y`` 446.1 ps
+     - 122 pins, worst 438.7 ps
+
+Port skew passes in every mode and corner. Hold is nearly closed before
+any ECO, and its two misses are in the fill skid group that the balance
+left late. Setup, slew and the far clock pins are the ECO round's work.

@@ -37,3 +37,5 @@ run,name,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells
 036,top-tracker-grid,pdn,,,,,,,
 037,top-hold-on-global-routes,grt,-49.4,-86.0,-6.2,0,,78596,
 038,top-route-and-eco-round,route,-57.8,-489.6,-7.9,0,0,78596,
+039,top-eco-partial-reroute-again,eco (stopped),,,,,,,
+040,top-port-balance,route,-54.0,-1197.6,-4.4,0,0,78604,

@@ -18,14 +18,18 @@ scripted timing ECO in rounds, a targeted hold fix, a slew repair, the final
 database and the hand-off views. The slice has been taken through the whole
 flow from an empty build folder, and `signoff` passes on it in every mode
 (SIGNOFF PASS, runs 033 and 035: setup +19.9 ps, hold +5.06 ps, no slew
-miss). The top now repairs hold on its global routes, has denser supply
-straps over its trackers, and is laid out up to detailed routing on the
-views of the routed slice, beside the slice's ECO stages. It routed with no
-violation, with hold at -7.9 ps before any ECO (run 038), and its first ECO
-round changed only 185 cells. Its sign-off on run 034's layout missed
-timing, slew, clock slew, port skew and the drop at one tracker;
-`signoff/pending` lists every miss with its figure. RTL freeze is declared
-below.
+miss). The top's clock tree now brings the registers on its port paths
+within the port-skew window (run 040), and its routed database passed
+sign-off's port-skew items in every mode and corner in a trial of the timing
+checks (45.7 ps at SS against 50 ps; 69.3 ps in run 034), with hold at
+-4.2 ps on two endpoints before any ECO. Its ECO round now routes every
+signal net again (run 039). The top has not yet been through its hold fix,
+slew repair and final database on this tree, so it has no new sign-off; its
+last sign-off (run 034) missed timing, slew, clock slew, port skew and the
+drop at one tracker, and `signoff/pending` lists every miss with its figure.
+Each stage now reads the database before it through a checksum stamp, so a
+stage that writes the same database again stops the chain. RTL freeze is
+declared below.
 
 ![Routed top](runs/img/l2p_top_final.png)
 
@@ -50,12 +54,12 @@ red straps.
 | Static IR drop, own check | 2.5% top, 0.5% slice | slice 0.89% VDD, 0.84% VSS; top 2.09% VDD, 2.36% VSS | runs/034 |
 | Static IR drop, sign-off | 2.5% top, 0.5% slice | slice 0.29% (fed at its M6 pins); top VDD passes, VSS 2.52% at a south tracker | runs/033, runs/034 |
 | Slice final timing at SS and FF, flow's mode | closed | setup +18.6 ps, hold +5.1 ps after two ECO rounds, the hold fix and the slew repair; no slew miss | runs/031 |
-| Top routed timing at SS and FF, flow's mode, routed slice's views | closed | setup -57.8 ps (TNS -489.6 ps), hold -7.9 ps (TNS -9.5 ps) without the ECO stages, after the hold repair on the global routes | runs/038 |
+| Top routed timing at SS and FF, flow's mode, routed slice's views | closed | setup -54.0 ps (TNS -1,197.6 ps), hold -4.4 ps (TNS -6.1 ps) without the ECO stages, after the port balance and the hold repair on the global routes; sign-off's trial on the same database: setup -52.9 ps on 69 endpoints, hold -4.2 ps on 2 | runs/040 |
 | Top own flat timing over the slices' netlists | closed | setup -30.3 ps, hold -25.3 ps (TNS -788.3 ps), without the ECO stages | runs/034 |
-| Routing | no overflow, no violation | slice: no overflow, 0 violations after the slew repair; top: no overflow, 0 violations after detailed routing | runs/035, runs/038 |
+| Routing | no overflow, no violation | slice: no overflow, 0 violations after the slew repair; top: no overflow, 0 violations after detailed routing | runs/035, runs/040 |
 | Setup and hold in four modes, both levels, sign-off | closed | slice: setup +19.9 ps, hold +5.06 ps, closed (runs 033 and 035); top: setup -30.6 ps on 11 endpoints, hold -29.3 ps, 112 endpoints at FF (run 034) | runs/033, runs/034 |
 | Slew, sign-off | 320 ps | slice: none over, worst 293.5 ps (run 033); top: 122 pins at SS, worst 438.7 ps at a port buffer (run 034) | runs/033, runs/034 |
-| Clock slew and port skew, sign-off | 60 ps, 50 ps | slice: 49.6 ps, 30.3 ps (run 033); top: 33 clock pins over, worst 103.2 ps; port skew 69.3 ps (run 034) | runs/033, runs/034 |
+| Clock slew and port skew, sign-off | 60 ps, 50 ps | slice: 49.6 ps, 30.3 ps (run 033); top: 33 clock pins over, worst 103.2 ps; port skew 69.3 ps (run 034); top routed before its ECO, trial of the timing checks: 22 clock pins over, worst 197.4 ps, port skew 45.7 ps at SS, passing | runs/033, runs/034, runs/040 |
 | Slice utilization, own check | 53% +-3 | 56.3% | runs/034 |
 | Shift, reset and MBIST simulation on the netlist | pass | slice final netlist: four chains and reset pass (`make gatesim-scan-slice gatesim-reset-slice`, on run 031's netlist); sign-off `gatesim` 24 of 24 at both levels; `make gatesim` on the top's final netlist not run | runs/033, runs/029 |
 | Mutants caught | 85% of 30, 70% of 20 in control | top 29/30 and 20/20, slice 30/30 and 18/20 | sign-off `mutants` |
@@ -133,6 +137,7 @@ Debian's `rumur`.
 | `make handoff` | GDS, LEF, Liberty a corner, netlist, SPEF a corner and the constraints of each mode, for both levels |
 | `make signoff` | Both levels to GDS, then `signoff` on each, the hand-off views and the own checks (`make -k signoff` goes on past a failure) |
 | `make static-checks`, `make static-selftest` | Flat timing, static drop, SLVT share, chain balance, utilization, aspect and channels on the final layouts, and each check failing on a bad case |
+| `signoff run signoff/l2p_top.toml --only slack,clocks,electrical -D stage=5_2_route --out build/signoff/NAME` | A trial of some sign-off checks on a routed stage's database of the top; no sign-off |
 | `make gatesim`, `make gatesim-selftest` | Scan shift, four-state reset and MBIST on the final netlists, and each check failing on a broken netlist |
 
 `build/` holds every result and is never committed. The top is synthesized
