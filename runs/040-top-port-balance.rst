@@ -156,3 +156,49 @@ final one, not a sign-off.
 Port skew passes in every mode and corner. Hold is nearly closed before
 any ECO, and its two misses are in the fill skid group that the balance
 left late. Setup, slew and the far clock pins are the ECO round's work.
+
+ECO round, whole reroute
+------------------------
+
+The round (``flow/eco.tcl`` with ``ECO_REROUTE=whole``) buffered 26 far
+clock pins, resized 53 cells and placed 61 buffers for slew, repaired setup
+to +0.2 ps on its estimates (50 cells resized, 44 of them by threshold
+voltage, 2 buffers, 1 clone), and placed 75 hold buffers for the 68
+endpoints under the 10 ps margin: 263 cells changed. Every signal net,
+48,564 of them, was routed again on new global routes with the clock wires
+kept: 0 violations in 1 h 15 min (18,029, 2,325, 1,800, 42, 8, 8, 0), peak
+27.1 GB, against more than 1 h 50 min without convergence for the partial
+reroute of runs 038 and 039.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - After the ECO round
+   * - Flow's extracted timing
+     - setup -27.3 ps (TNS -98.2 ps), worst ``u_distributor.fill_held[39]_reg/D``; hold -10.2 ps (TNS -33.3 ps), worst ``u_distributor.fill_skid[51]_reg/D``
+   * - Sign-off trial (``--only slack,clocks,electrical -D stage=5_3_eco_1 -j 14``, 6 minutes), setup SS
+     - -24.5 ps on 10 of 17,564 endpoints, ``fill_data[39]`` to ``u_distributor.fill_held[39]_reg/D``
+   * - hold
+     - -11.8 ps at FF on 10 endpoints, ``fill_data[51]`` to ``u_distributor.fill_skid[51]_reg/D``; -3.5 ps at SS on 2
+   * - port skew, clk
+     - 44.6 / 44.1 / 43.6 ps at SS / TT / FF, passing in every mode
+   * - clock slew at TT
+     - 7 of 8,407 pins over 60 ps, worst ``u_distributor.g_slice[0].u_queue.credits[1]_reg/CLK`` 105.5 ps
+   * - slew
+     - 65 pins at SS, 50 of them output-port buffers (worst ``output6364/Y`` 455.4 ps); 4 at TT, 1 at FF (``wire18615/A``)
+
+Findings for the next run:
+
+- The round's design repair left the output-port buffers as they were:
+  each is a ``BUFx2`` at the spine's edge, driving its net across a slice
+  to the west edge. The worst of them stood at 446.1 ps before the round
+  and 455.4 ps after it. Why the repair passed them was not read.
+- The round buffers each far clock pin beside it. Among them were the
+  fill skid registers 45, 50, 51 and 56 behind one leaf, and 38 to 47
+  behind the long-wire buffer, the latest port registers. The hold misses
+  after the round are on exactly these registers' input paths
+  (``fill_skid[51]``, ``[45]``, ``[56]``), as their clock now comes later.
+- The stages after the round (hold fix, slew repair, final database) were
+  not run, to end the session between runs: ``make`` was stopped when
+  the hold fix began.

@@ -38,4 +38,4 @@ run,name,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells
 037,top-hold-on-global-routes,grt,-49.4,-86.0,-6.2,0,,78596,
 038,top-route-and-eco-round,route,-57.8,-489.6,-7.9,0,0,78596,
 039,top-eco-partial-reroute-again,eco (stopped),,,,,,,
-040,top-port-balance,route,-54.0,-1197.6,-4.4,0,0,78604,
+040,top-port-balance,eco,-27.3,-98.2,-10.2,0,0,78632,
