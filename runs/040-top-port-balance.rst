@@ -193,7 +193,11 @@ Findings for the next run:
 - The round's design repair left the output-port buffers as they were:
   each is a ``BUFx2`` at the spine's edge, driving its net across a slice
   to the west edge. The worst of them stood at 446.1 ps before the round
-  and 455.4 ps after it. Why the repair passed them was not read.
+  and 455.4 ps after it. A probe on the routed database read the reason:
+  with its extracted wires 248 pins miss the slew limit (``output6254/Y``
+  446.1 ps), and with placement estimates, which the round's repair reads,
+  none does. The slew repair stage, which repairs on the extracted wires,
+  has not run on this top yet.
 - The round buffers each far clock pin beside it. Among them were the
   fill skid registers 45, 50, 51 and 56 behind one leaf, and 38 to 47
   behind the long-wire buffer, the latest port registers. The hold misses
