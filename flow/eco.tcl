@@ -219,7 +219,7 @@ set whole [expr {2 * [dict size $nearby] > $cell_count}]
 # A level may ask for the whole reroute in every round (ECO_REROUTE =
 # whole). On the top's kept wires, a round of 185 changed cells routed
 # 4,615 nets with 23,153 violations after the router's first pass, 2,181
-# after its second and 18,981 at 80% of its third, 1 h 50 min in, where
+# after its second and 18,981 at 80% of its third, 1 h 14 min in, where
 # the whole top had routed clean in 1 h 34 min.
 if {[info exists ::env(ECO_REROUTE)] && $::env(ECO_REROUTE) eq "whole"} {
   set whole 1

@@ -167,8 +167,8 @@ voltage, 2 buffers, 1 clone), and placed 75 hold buffers for the 68
 endpoints under the 10 ps margin: 263 cells changed. Every signal net,
 48,564 of them, was routed again on new global routes with the clock wires
 kept: 0 violations in 1 h 15 min (18,029, 2,325, 1,800, 42, 8, 8, 0), peak
-27.1 GB, against more than 1 h 50 min without convergence for the partial
-reroute of runs 038 and 039.
+27.1 GB, where the partial reroute of run 038 stood at 18,981 violations
+in its third pass after 1 h 14 min.
 
 .. list-table::
    :header-rows: 1
