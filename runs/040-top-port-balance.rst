@@ -200,9 +200,11 @@ Findings for the next run:
   has not run on this top yet.
 - The round buffers each far clock pin beside it. Among them were the
   fill skid registers 45, 50, 51 and 56 behind one leaf, and 38 to 47
-  behind the long-wire buffer, the latest port registers. The hold misses
-  after the round are on exactly these registers' input paths
-  (``fill_skid[51]``, ``[45]``, ``[56]``), as their clock now comes later.
+  behind the long-wire buffer, the latest port registers. The three worst
+  hold misses after the round are on these registers' input paths
+  (``fill_skid[51]``, ``[45]``, ``[56]``: -11.8, -11.4 and -4.0 ps at FF in
+  the trial), as their clock now comes later; the others are within 3.8 ps
+  (``lookup_skid[5]``, ``u_event_queue.g_slice[0].entry[3]``).
 - The stages after the round (hold fix, slew repair, final database) were
   not run, to end the session between runs: ``make`` was stopped when
   the hold fix began.

@@ -89,7 +89,7 @@ the code, or by the duplicate finder, and are not fixed.
 | ECO, hold-fix and slew-fix scripts | `flow/eco.tcl` keeps its own wire removal, DRT-1231 reading and legalize-and-fill steps, which `flow/reroute.tcl` and `flow/hold_fix.tcl` repeat; `flow/slew_fix.tcl` repeats the stage opening and the extraction tail of both (duplicate finder) | A change to `flow/eco.tcl`, `flow/hold_fix.tcl` or `flow/reroute.tcl` reruns those stages on both levels, so it waits for the next change that needs one |
 | ECO reroute on kept wires | On the kept wires of run 038's routed top, the ECO round's reroute of 4,615 nets had 23,153 violations after the router's first pass, 2,181 after its second and 18,981 at 80% of its third, the same in runs 038 and 039; the slice's second round took 52 minutes where its whole routing took 23 (run 021). Where the violations lie was not read. | The top now routes every signal net again in its ECO round (`ECO_REROUTE=whole`, runs/039). The slice keeps the partial reroute of its second round, which is signed off. |
 | Top west data ports | The 492 data ports lie on the west edge beside slices 0 and 1, whose area has no rows, so each port net crosses a slice on M6 to a port buffer at the spine's edge, 115 to 157 um away. Output buffers reached 420 ps of slew after routing (runs/038) and input buffers' inputs 438.7 ps (runs/034). | The ECO round of run 040 left the output-port buffers as they were (worst 455.4 ps after it): it repairs on placement estimates, where none of the 248 slew misses of the extracted wires shows. The slew repair stage, on extracted wires, has not run on this top yet; an input net is driven by the port's driving cell and can take no buffer over the slice. Not changed yet. |
-| Far clock pins at port registers | The ECO round buffers each far clock pin beside it; in run 040 these included the latest fill skid port registers, and the round's hold misses (-11.8 ps at FF in the sign-off trial) are on their input paths | Found after the round; the next run moves the fix into the clock tree |
+| Far clock pins at port registers | The ECO round buffers each far clock pin beside it; in run 040 these included the latest fill skid port registers, and the round's three worst hold misses (-11.8, -11.4 and -4.0 ps at FF in the sign-off trial) are on their input paths | Found after the round; the next run moves the fix into the clock tree |
 | Level settings outside the stamps | The router's threads, the ECO rounds, the ECO reroute and the hold margins of each level (`Makefile`: `LEVEL_router_threads`, `LEVEL_eco_rounds`, `LEVEL_eco_reroute`, `LEVEL_grt_hold_margin`, `LEVEL_post_route_hold_margin`) reach the scripts through the environment, and a stage reruns only when the content of a script, the constraints or the views it reads changes | A change of one of these settings needs the stages that read it removed by hand; a stamp of them would rerun every built stage at its first build |
 | Dates set by hand | The slice's stamps of `flow/global_route.tcl`, `flow/eco.tcl` and `flow/hold_fix.tcl` were dated back after changes that leave the slice's commands as they were (the top's hold repair on its global routes and the top's hold margin), and its global-route database after a rebuild that gave the same DEF (runs/035). When the database stamps came in, each was written once from its database's checksum and given that database's date (runs/040). | A build from a clean checkout runs the slice as run 035 did. Since the database stamps, a stage that writes the same database again stops the chain without any date being set by hand. |
 | Slew repair report parsing | `flow/slew_fix.tcl` reads `report_check_types -max_slew -violators` line by line and stops on any line it cannot parse, such as a pin name long enough to wrap | A stop, not a silent pass; the report's `-no_line_splits` option goes in at the next change that reruns the stage |
