@@ -138,7 +138,24 @@ foreach inst $changed {
     }
   }
 }
-puts "[llength $changed] cells changed, [dict size $nets] nets rerouted"
+# A level that asks for the whole reroute (ECO_REROUTE = whole) routes every
+# signal net again, and the clock nets of changed cells. At the top, 41
+# changed cells with their 79 nets rerouted on the kept wires stayed at 229
+# spacing violations from the router's 6th iteration to its 64th, between
+# kept clock wires and the supply rails, where the hold fix's whole reroute
+# of the same database had ended clean. This repeats the ECO round's net
+# list, which lives in its own stage script.
+if {[info exists ::env(ECO_REROUTE)] && $::env(ECO_REROUTE) eq "whole"} {
+  foreach net [$block getNets] {
+    if {![$net isSpecial] && [$net getSigType] eq "SIGNAL"} {
+      dict set nets [$net getName] $net
+    }
+  }
+  set scope "every signal net and the changed cells' clock nets"
+} else {
+  set scope "the changed cells' nets"
+}
+puts "[llength $changed] cells changed, [dict size $nets] nets rerouted: $scope"
 take_wires_off [dict values $nets]
 global_route -congestion_iterations 100 -congestion_report_file $reports/${target}_congestion.rpt
 route_with_access_retries $reports/${target}_drc.rpt $reports/${target}_route.log 3

@@ -1,0 +1,248 @@
+# Threshold-voltage swaps on the last routed database, for a level that
+# sets VT_SWAP = 1 (the top)
+#
+# Every reroute of the top's signal nets moves setup by tens of ps (run
+# 041: -5.0 ps on the sizing stage's wires, -74.0 ps once the hold fix had
+# routed every net again), and no stage repaired setup after the last one.
+# The kit's R, L and SL flavours of a cell share its layout outside the
+# implant layers: the same size and the same pins. A swap therefore changes
+# no wire, and the extracted parasitics stay valid. Each swap is judged on
+# them, at both corners.
+#
+# Setup: along the worst path to each endpoint under the margin, each cell
+# (the launching register too, the clock network left out) is tried at each
+# faster flavour, and the best swap is kept where it raises the endpoint's
+# slack by more than 0.5 ps without lowering the worst or the total
+# negative setup slack, without lowering the worst hold slack below the
+# lesser of its start and zero, and with the SL share under its cap.
+# Hold: along the worst path to each endpoint under zero, each data cell is
+# tried at each slower flavour, under the same rules with setup and hold
+# exchanged.
+
+source [file join [file dirname [info script]] common.tcl]
+source [file join [file dirname [info script]] routing.tcl]
+
+set source_db $build_dir/$::env(ECO_SOURCE).odb
+set source_spef $build_dir/parasitics/$::env(ECO_SOURCE).spef
+set target $::env(ECO_TARGET)
+open_routing_stage $source_db
+set block [ord::get_db_block]
+foreach corner {slow fast} {
+  read_spef -corner $corner $source_spef
+}
+report_stage ${target}_before
+
+set setup_margin_ps 5.0
+set passes 8
+# The SL share of the level's cells stays under this fraction; sign-off's
+# limit is 32%
+set sl_cap 0.28
+
+set order {R L SL}
+proc flavour_of {name} {
+  if {[regexp {^(.+_ASAP7_75t_)(R|L|SL)$} $name -> stem flavour]} {
+    return [list $stem $flavour]
+  }
+  return {}
+}
+# The twins of a master in the flavours that are faster (direction 1) or
+# slower (direction -1), nearest first, dont-use cells left out
+proc twins {name direction} {
+  global order dont_use_cells
+  set parsed [flavour_of $name]
+  if {![llength $parsed]} {
+    return {}
+  }
+  lassign $parsed stem flavour
+  set at [lsearch $order $flavour]
+  set result {}
+  for {set i [expr {$at + $direction}]} {$i >= 0 && $i < [llength $order]} {incr i $direction} {
+    set twin $stem[lindex $order $i]
+    if {[[ord::get_db] findMaster $twin] eq "NULL"} continue
+    set skip 0
+    foreach pattern $dont_use_cells {
+      if {[string match $pattern $twin]} {
+        set skip 1
+      }
+    }
+    if {!$skip} {
+      lappend result $twin
+    }
+  }
+  return $result
+}
+
+# A swap must keep the footprint: size and every pin's shapes
+proc same_footprint {a b} {
+  set ma [[ord::get_db] findMaster $a]
+  set mb [[ord::get_db] findMaster $b]
+  if {[$ma getWidth] != [$mb getWidth] || [$ma getHeight] != [$mb getHeight]} {
+    return 0
+  }
+  foreach term [$ma getMTerms] {
+    set twin [$mb findMTerm [$term getName]]
+    if {$twin eq "NULL"} {
+      return 0
+    }
+    set shapes {}
+    foreach pin [$term getMPins] {
+      foreach box [$pin getGeometry] {
+        lappend shapes [list [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      }
+    }
+    set twin_shapes {}
+    foreach pin [$twin getMPins] {
+      foreach box [$pin getGeometry] {
+        lappend twin_shapes [list [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      }
+    }
+    if {[lsort $shapes] ne [lsort $twin_shapes]} {
+      return 0
+    }
+  }
+  return 1
+}
+
+set cell_count 0
+set sl_count 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock] || [$master getType] ne "CORE"} continue
+  incr cell_count
+  if {[string match *_ASAP7_75t_SL [$master getName]]} {
+    incr sl_count
+  }
+}
+puts [format "%d cells, %d SL (%.1f%%)" $cell_count $sl_count [expr {100.0 * $sl_count / $cell_count}]]
+
+set swaps [dict create]
+proc swap_master {inst master} {
+  global swaps sl_count
+  set name [$inst getName]
+  set before [[$inst getMaster] getName]
+  if {![dict exists $swaps $name]} {
+    dict set swaps $name $before
+  }
+  incr sl_count [expr {[string match *_SL $master] - [string match *_SL $before]}]
+  replace_cell $name $master
+}
+
+proc endpoint_pin {name} {
+  set pin [get_pins -quiet $name]
+  if {![llength $pin]} {
+    set pin [get_ports $name]
+  }
+  return $pin
+}
+proc endpoint_slack {name kind} {
+  return [get_property [endpoint_pin $name] slack_$kind]
+}
+proc endpoints_under {kind margin} {
+  set names {}
+  foreach path_end [find_timing_paths -path_delay $kind -group_path_count 1000 -endpoint_path_count 1 \
+                      -slack_max $margin -sort_by_slack] {
+    lappend names [get_full_name [get_property $path_end endpoint]]
+  }
+  return $names
+}
+# The cells that drive the worst path of a kind (max or min) to an endpoint,
+# the clock network left out; the launching register only for setup
+proc path_cells {name kind} {
+  set worst ""
+  foreach path_end [find_timing_paths -path_delay $kind -to [endpoint_pin $name] -group_path_count 1 -endpoint_path_count 1] {
+    if {$worst eq "" || [get_property $path_end slack] < [get_property $worst slack]} {
+      set worst $path_end
+    }
+  }
+  if {$worst eq ""} {
+    error "no $kind path to $name"
+  }
+  set cells {}
+  foreach point [get_property $worst points] {
+    set pin [get_property $point pin]
+    if {[get_property $pin is_port]} continue
+    set term [sta::sta_to_db_pin $pin]
+    if {![$term isOutputSignal] || [[$term getNet] getSigType] eq "CLOCK"} continue
+    if {[[[$term getInst] getMaster] isSequential] && $kind ne "max"} continue
+    lappend cells [$term getInst]
+  }
+  return $cells
+}
+
+# One pass over the endpoints under the margin of one kind; the other kind
+# is the guard. Returns the count of swaps kept.
+proc vt_pass {pass kind margin} {
+  global sl_count cell_count sl_cap
+  if {$kind eq "max"} {
+    set direction 1
+    set guard min
+  } else {
+    set direction -1
+    set guard max
+  }
+  set endpoints [endpoints_under $kind $margin]
+  puts "$kind pass $pass: [llength $endpoints] endpoints under $margin ps"
+  set kept 0
+  foreach endpoint $endpoints {
+    set slack [endpoint_slack $endpoint $kind]
+    if {$slack >= $margin} continue
+    set best_gain 0.0
+    set best {}
+    foreach inst [path_cells $endpoint $kind] {
+      set original [[$inst getMaster] getName]
+      foreach master [twins $original $direction] {
+        if {![same_footprint $original $master]} {
+          error "$master does not share the footprint of $original"
+        }
+        set worst [sta::worst_slack_cmd $kind]
+        set tns [sta::total_negative_slack_cmd $kind]
+        set guard_worst [sta::worst_slack_cmd $guard]
+        set guard_tns [sta::total_negative_slack_cmd $guard]
+        swap_master $inst $master
+        set gain [expr {[endpoint_slack $endpoint $kind] - $slack}]
+        if {$gain > $best_gain + 0.5 && [sta::worst_slack_cmd $kind] >= $worst
+            && [sta::total_negative_slack_cmd $kind] >= $tns
+            && [sta::worst_slack_cmd $guard] >= min($guard_worst, 0.0)
+            && [sta::total_negative_slack_cmd $guard] >= $guard_tns
+            && $sl_count <= $sl_cap * $cell_count} {
+          set best_gain $gain
+          set best [list $inst $master]
+        }
+        swap_master $inst $original
+      }
+    }
+    if {![llength $best]} {
+      puts [format "%s pass %d: %s at %.1f ps, no swap on its path raises it" $kind $pass $endpoint $slack]
+    } else {
+      lassign $best inst master
+      set original [[$inst getMaster] getName]
+      swap_master $inst $master
+      incr kept
+      puts [format "%s pass %d: %s at %.1f ps, %s %s -> %s, %.1f ps" $kind $pass $endpoint $slack [$inst getName] \
+        $original $master [endpoint_slack $endpoint $kind]]
+    }
+  }
+  return $kept
+}
+
+for {set pass 1} {$pass <= $passes} {incr pass} {
+  if {![vt_pass $pass max $setup_margin_ps]} break
+}
+for {set pass 1} {$pass <= $passes} {incr pass} {
+  if {![vt_pass $pass min 0.0]} break
+}
+
+set changed 0
+dict for {name original} $swaps {
+  if {[[[$block findInst $name] getMaster] getName] ne $original} {
+    incr changed
+  }
+}
+puts [format "%d cells swapped; %d SL cells of %d (%.1f%%)" $changed $sl_count $cell_count \
+  [expr {100.0 * $sl_count / $cell_count}]]
+report_stage ${target}_after
+
+# The wires are unchanged, so the source's extraction serves this database
+write_db $build_dir/$target.odb
+file copy -force $source_spef $build_dir/parasitics/$target.spef
+stage_log "$target written"
