@@ -17,7 +17,8 @@
 # lesser of its start and zero, and with the SL share under its cap.
 # Hold: along the worst path to each endpoint under zero, each data cell is
 # tried at each slower flavour, under the same rules with setup and hold
-# exchanged.
+# exchanged. Before both, the drivers of nets over their slew limit are
+# tried at the faster flavours.
 
 source [file join [file dirname [info script]] common.tcl]
 source [file join [file dirname [info script]] routing.tcl]
@@ -224,6 +225,90 @@ proc vt_pass {pass kind margin} {
   }
   return $kept
 }
+
+# Slew: the driver of each net with a cell pin over its limit is tried at
+# each faster flavour, nearest first. The first that brings every cell pin
+# of the net under the limit is kept, or else the one that leaves the fewest
+# pins over and then the lowest slew on the net, if that is better than
+# before by a pin or by 1 ps; hold is guarded as above.
+# On run 042's final database, the output-port buffers took 23 of the 33
+# misses at SS under the limit this way; the other ten are loads of
+# input-port nets, which no cell of the level drives.
+proc net_worst_slew {net} {
+  set worst 0.0
+  foreach term [$net getITerms] {
+    set pin [get_pins -quiet [[$term getInst] getName]/[[$term getMTerm] getName]]
+    if {[llength $pin]} {
+      set worst [expr {max($worst, [get_property $pin slew_max])}]
+    }
+  }
+  return $worst
+}
+set slew_report $reports/${target}_slew_before.txt
+report_check_types -max_slew -violators > $slew_report
+set slew_nets [dict create]
+set channel [open $slew_report]
+foreach line [split [read $channel] "\n"] {
+  if {[regexp {^\s*$|^max slew$|^Pin\s+Limit\s+Slew\s+Slack$|^-+$} $line]} continue
+  if {![regexp {^(\S+)\s+([0-9.]+)\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)$} $line -> name limit]} {
+    close $channel
+    error "unparsed line in $slew_report: $line"
+  }
+  set pin [get_pins -quiet $name]
+  if {![llength $pin]} continue
+  set net [[sta::sta_to_db_pin $pin] getNet]
+  if {![dict exists $slew_nets [$net getName]]} {
+    dict set slew_nets [$net getName] $limit
+  }
+}
+close $channel
+set slew_kept 0
+dict for {net_name limit} $slew_nets {
+  set net [$block findNet $net_name]
+  set driver ""
+  foreach term [$net getITerms] {
+    if {[$term isOutputSignal]} {
+      set driver [$term getInst]
+    }
+  }
+  set start [net_worst_slew $net]
+  if {$driver eq ""} {
+    puts [format "slew: %s is driven from a port, %.1f ps, left" $net_name $start]
+    continue
+  }
+  set original [[$driver getMaster] getName]
+  set count [sta::max_slew_violation_count]
+  set guard_worst [sta::worst_slack_cmd min]
+  set guard_tns [sta::total_negative_slack_cmd min]
+  set best ""
+  set best_count $count
+  set best_slew [expr {$start - 1.0}]
+  foreach master [twins $original 1] {
+    if {![same_footprint $original $master]} {
+      error "$master does not share the footprint of $original"
+    }
+    swap_master $driver $master
+    set now [sta::max_slew_violation_count]
+    set slew [net_worst_slew $net]
+    if {[sta::worst_slack_cmd min] >= min($guard_worst, 0.0) && [sta::total_negative_slack_cmd min] >= $guard_tns
+        && $sl_count <= $sl_cap * $cell_count && ($now < $best_count || ($now == $best_count && $slew < $best_slew))} {
+      set best $master
+      set best_count $now
+      set best_slew $slew
+      if {$slew <= $limit} break
+    }
+  }
+  if {$best eq ""} {
+    swap_master $driver $original
+    puts [format "slew: %s at %.1f ps, no faster %s lowers it, left" $net_name $start $original]
+  } else {
+    swap_master $driver $best
+    incr slew_kept
+    puts [format "slew: %s at %.1f ps, %s %s -> %s, %.1f ps" $net_name $start [$driver getName] $original $best \
+      [net_worst_slew $net]]
+  }
+}
+puts "[dict size $slew_nets] nets over their slew limits, $slew_kept drivers swapped"
 
 for {set pass 1} {$pass <= $passes} {incr pass} {
   if {![vt_pass $pass max $setup_margin_ps]} break
