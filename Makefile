@@ -138,7 +138,7 @@ $$($(1)_build)/5_5_slew.odb: $$($(1)_stamps)/db/5_4_hold.odb.md5 $$($(1)_stamps)
 
 # Threshold-voltage swaps for setup and hold on the slew repair's extracted
 # wires, which they leave in place, for a level that sets LEVEL_vt_swap = 1
-$$($(1)_build)/5_6_vt.odb: $$($(1)_stamps)/db/5_5_slew.odb.md5 $$($(1)_stamps)/flow/vt_fix.tcl.md5 $$($(1)_common) $$($(1)_constraints)
+$$($(1)_build)/5_6_vt.odb: $$($(1)_stamps)/db/5_5_slew.odb.md5 $$($(1)_stamps)/flow/vt_fix.tcl.md5 $$($(1)_routing) $$($(1)_common) $$($(1)_constraints)
 	@$$(call run_logged,$$($(1)_env) ECO_SOURCE=5_5_slew ECO_TARGET=5_6_vt $$(OPENROAD) flow/vt_fix.tcl,$$($(1)_build)/logs/5_6_vt.log)
 
 $(1)_final_source := $$(if $$(filter 1,$$($(1)_vt_swap)),5_6_vt,5_5_slew)

@@ -1,5 +1,5 @@
-# Threshold-voltage swaps on the last routed database, for a level that
-# sets VT_SWAP = 1 (the top)
+# Threshold-voltage swaps on the last routed database, for a level whose
+# LEVEL_vt_swap is 1 in the Makefile (the top)
 #
 # Every reroute of the top's signal nets moves setup by tens of ps (run
 # 041: -5.0 ps on the sizing stage's wires, -74.0 ps once the hold fix had
