@@ -40,3 +40,4 @@ run,name,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells
 039,top-eco-partial-reroute-again,eco (stopped),,,,,,,
 040,top-port-balance,eco,-27.3,-98.2,-10.2,0,0,78632,
 041,top-extracted-sizing,hold (slew repair failed),-74.0,-1474.5,-1.6,,0,78647,
+042,top-final-vt-swaps,final and GDS (sign-off OPEN),-20.7,-32.1,0.4,,0,78654,48829

@@ -14,33 +14,29 @@ base and an override mask. Four hardened slices (`l2p_slice`, three
 The slice is signed off; the top is not. This checkout holds the
 specification, the models, the full RTL and testbench, constraints in four
 modes, and the flow from synthesis to GDS with clock trees, routing, a
-scripted timing ECO in rounds, a targeted hold fix, a slew repair, the final
-database and the hand-off views. The slice has been taken through the whole
-flow from an empty build folder, and `signoff` passes on it in every mode
-(SIGNOFF PASS, runs 033 and 035: setup +19.9 ps, hold +5.06 ps, no slew
-miss). The top's clock tree now brings the registers on its port paths
-within the port-skew window (run 040), and its routed database passed
-sign-off's port-skew items in every mode and corner in a trial of the timing
-checks (45.7 ps at SS against 50 ps; 69.3 ps in run 034), with hold at
--4.2 ps on two endpoints before any ECO. Its ECO round now routes every
-signal net again (runs 039 and 040), which routed clean in 1 h 15 min; after
-it, the trial read setup -24.5 ps, hold -11.8 ps, port skew 44.6 ps and 65
-slew misses, 50 of them at output-port buffers. Run 041 added sizing on the
-extracted wires ahead of the hold fix (setup -27.3 to -5.0 ps, and 62 nets
-over the slew limit to 10, on the ECO round's wires), but the hold fix's reroute of every
-net took setup to -74.0 ps (TNS -1,474.5 ps, hold -1.6 ps), and the slew
-repair's reroute on kept wires stopped at 229 violations. The top has not
-yet reached its final database on this tree, so it has no new sign-off; its
-last sign-off (run 034) missed timing, slew, clock slew, port skew and the
-drop at one tracker, and `signoff/pending` lists every miss with its figure.
-Each stage now reads the database before it through a checksum stamp, so a
-stage that writes the same database again stops the chain. RTL freeze is
-declared below.
+scripted timing ECO in rounds, a targeted hold fix, a slew repair,
+threshold-voltage swaps on the last routed database, the final database and
+the hand-off views. The slice has been taken through the whole flow from an
+empty build folder, and `signoff` passes on it in every mode (SIGNOFF PASS,
+runs 033 and 035: setup +19.9 ps, hold +5.06 ps, no slew miss). The top has
+now reached its final database and GDS on its new clock tree (run 042).
+Its hold fix and its slew repair each route every signal net again, and
+each such reroute moved setup by tens of ps (to -104.6 ps after the slew
+repair). Threshold-voltage swaps on the slew repair's extracted wires, which
+they leave in place, then took setup to -20.7 ps (TNS -32.1 ps) and the slew
+misses from 33 pins to 13 in the flow. Its sign-off (run 042, every check,
+four modes, SS, TT and FF) ended SIGNOFF OPEN: 27 checks pass, hold, clock
+slew, port skew and the static drop among them. Setup misses by 17.3 ps on
+two input-port paths, and 13 pins are over the slew limit at SS, ten of
+them first loads of input-port nets.
+`signoff/pending` lists every miss with its figure. Each stage reads the
+database before it through a checksum stamp, so a stage that writes the same
+database again stops the chain. RTL freeze is declared below.
 
 ![Routed top](runs/img/l2p_top_final.png)
 
-The second picture is the routed top of run 034 with each slice drawn from
-its own layout, and its M8 and M9 supply straps. The first shows the signed-off
+The second picture is the routed top of run 042 (`make static-picture`)
+with each slice drawn from its own layout, and its M8 and M9 supply straps. The first shows the signed-off
 slice's GDS of run 031 with its M5 (blue) and M6 (red) supply straps. The three `fakeram_256x128` macros have no layout, so they
 are blank, and the M6 bands left open for the top's buses run between the
 red straps.
@@ -52,24 +48,24 @@ red straps.
 | Lookups accepted, spread traffic | 100% | 100% | bench `workload` |
 | Updates accepted, spread traffic | 100% | 100% | bench `workload` |
 | Lookup latency without contention | at most 10 cycles | 8 idle, 9 worst in the run | bench `latency` |
-| MBIST of all 16 macros in parallel | at most 3,500 cycles | 2,567 on the placed netlists (own check) | `make gatesim-mbist` on placed netlists |
-| SLVT share of cells | at most 32% a level | slice 1.1%, top 3.2% in the final databases | runs/034 |
-| Scan chains, longest within 2% of shortest | 2% | slice 1,511 to 1,512; top 8,069 to 8,074 a whole chain | `make gatesim` on placed netlists |
+| MBIST of all 16 macros in parallel | at most 3,500 cycles | 2,567 on the final netlists, clean and with a stuck bit in each macro type (own check) | `make gatesim`, runs/042 |
+| SLVT share of cells | at most 32% a level | slice 1.1%, top 3.2% in the final databases (own check) | runs/042 |
+| Scan chains, longest within 2% of shortest | 2% | slice 1,511 to 1,512; top 8,069 to 8,074 a whole chain; shift simulation through every chain passes on the final netlists | `make gatesim`, `make static-checks`, runs/042 |
 | Slice size | about 25,000 cells, 105 x 157 um | 26,189 cells synthesized, 108.70 x 162.00 um | runs/015 |
 | Top size | 34,000 cells at most (twice the estimate) | 34,693 cells synthesized | runs/017 |
-| Static IR drop, own check | 2.5% top, 0.5% slice | slice 0.89% VDD, 0.84% VSS; top 2.09% VDD, 2.36% VSS | runs/034 |
-| Static IR drop, sign-off | 2.5% top, 0.5% slice | slice 0.29% (fed at its M6 pins); top VDD passes, VSS 2.52% at a south tracker | runs/033, runs/034 |
+| Static IR drop, own check | 2.5% top, 0.5% slice | slice 0.89% VDD, 0.84% VSS (open); top 2.09% VDD, 2.36% VSS | runs/042 |
+| Static IR drop, sign-off | 2.5% top, 0.5% slice | slice 0.29% (fed at its M6 pins); top VDD 1.74%, VSS 1.87%, passing | runs/033, runs/042 |
 | Slice final timing at SS and FF, flow's mode | closed | setup +18.6 ps, hold +5.1 ps after two ECO rounds, the hold fix and the slew repair; no slew miss | runs/031 |
-| Top routed timing at SS and FF, flow's mode, routed slice's views | closed | after detailed routing: setup -54.0 ps (TNS -1,197.6 ps), hold -4.4 ps (TNS -6.1 ps); after the ECO round: setup -27.3 ps (TNS -98.2 ps), hold -10.2 ps (TNS -33.3 ps); sign-off's trial after the ECO round: setup -24.5 ps on 10 endpoints, hold -11.8 ps on 10 at FF; after sizing on the extracted wires and the hold fix's whole reroute: setup -74.0 ps (TNS -1,474.5 ps), hold -1.6 ps; slew repair stopped at 229 routing violations, final database not reached | runs/040, runs/041 |
-| Top own flat timing over the slices' netlists | closed | setup -30.3 ps, hold -25.3 ps (TNS -788.3 ps), without the ECO stages | runs/034 |
-| Routing | no overflow, no violation | slice: no overflow, 0 violations after the slew repair; top: no overflow, 0 violations after detailed routing | runs/035, runs/040 |
-| Setup and hold in four modes, both levels, sign-off | closed | slice: setup +19.9 ps, hold +5.06 ps, closed (runs 033 and 035); top: setup -30.6 ps on 11 endpoints, hold -29.3 ps, 112 endpoints at FF (run 034) | runs/033, runs/034 |
-| Slew, sign-off | 320 ps | slice: none over, worst 293.5 ps (run 033); top: 122 pins at SS, worst 438.7 ps at a port buffer (run 034); top after its ECO round, trial: 65 pins at SS, 50 of them output-port buffers, worst 455.4 ps | runs/033, runs/034, runs/040 |
-| Clock slew and port skew, sign-off | 60 ps, 50 ps | slice: 49.6 ps, 30.3 ps (run 033); top: 33 clock pins over, worst 103.2 ps; port skew 69.3 ps (run 034); top after its ECO round, trial of the timing checks: 7 clock pins over, worst 105.5 ps, port skew 44.6 ps at SS, passing | runs/033, runs/034, runs/040 |
+| Top routed timing at SS and FF, flow's mode, routed slice's views | closed | final database: setup -20.7 ps (TNS -32.1 ps) on 2 endpoints, hold +0.4 ps, after the slew repair's reroute of every net (setup -104.6 ps) and the threshold-voltage swaps; earlier: -74.0 ps after the hold fix's reroute (run 041), -27.3 ps after the ECO round (run 040) | runs/042 |
+| Top own flat timing over the slices' netlists | closed | setup -6.8 ps at SS, hold -4.5 ps (TNS -11.5 ps) at FF at the top's `fill_data` skid registers (open) | runs/042 |
+| Routing | no overflow, no violation | slice: no overflow, 0 violations after the slew repair; top: 0 violations after the slew repair's reroute, sign-off `routing` passes (0 opens, 0 shorts) | runs/035, runs/042 |
+| Setup and hold in four modes, both levels, sign-off | closed | slice: setup +19.9 ps, hold +5.06 ps, closed (runs 033 and 035); top: setup -17.3 ps at SS on 2 of 17,564 endpoints in func, capture and mbist (open), hold +0.3 ps at FF, passing | runs/033, runs/042 |
+| Slew, sign-off | 320 ps | slice: none over, worst 293.5 ps (run 033); top: 13 pins at SS, worst 389.0 ps at the first load of an input-port net, 1 pin at TT and FF (open) | runs/033, runs/042 |
+| Clock slew and port skew, sign-off | 60 ps, 50 ps | slice: 49.6 ps, 30.3 ps (run 033); top: 51.9 ps, 44.6 ps at SS, passing in every mode | runs/033, runs/042 |
 | Slice utilization, own check | 53% +-3 | 56.3% | runs/034 |
-| Shift, reset and MBIST simulation on the netlist | pass | slice final netlist: four chains and reset pass (`make gatesim-scan-slice gatesim-reset-slice`, on run 031's netlist); sign-off `gatesim` 24 of 24 at both levels; `make gatesim` on the top's final netlist not run | runs/033, runs/029 |
-| Mutants caught | 85% of 30, 70% of 20 in control | top 29/30 and 20/20, slice 30/30 and 18/20 | sign-off `mutants` |
-| Coverage of lines and branches | 90% | top 99.8% and 99.5%, slice 100% and 100% | sign-off `coverage` |
+| Shift, reset and MBIST simulation on the netlist | pass | `make gatesim` on both final netlists: four chains a level, four-state reset and three MBIST runs pass; sign-off `gatesim` 24 of 24 on the top | runs/042 |
+| Mutants caught | 85% of 30, 70% of 20 in control | top 29/30 and 20/20 (run 042), slice 30/30 and 18/20 | sign-off `mutants` |
+| Coverage of lines and branches | 90% | top 99.8% and 99.5% (run 042), slice 100% and 100% | sign-off `coverage` |
 
 The top has twice its estimated cells. Its four request queues take three
 requests a cycle each and hold a whole request with its 64-bit extent mask
@@ -89,12 +85,12 @@ the code, or by the duplicate finder, and are not fixed.
 | Top coverage, MBIST cycle count stopping at 4,095 | Unreachable | Every engine finishes in 2,567 cycles |
 | MBIST fault model | The macro models inject one stuck-at bit at a time | Coupling and multi-bit faults are not simulated |
 | Event queue and response return | About 70 lines of the same arbitration and queue structure | Left as written at RTL freeze |
-| ECO, hold-fix and slew-fix scripts | `flow/eco.tcl` keeps its own wire removal, DRT-1231 reading and legalize-and-fill steps, which `flow/reroute.tcl` and `flow/hold_fix.tcl` repeat; `flow/slew_fix.tcl` repeats the stage opening and the extraction tail of both, and `flow/size_fix.tcl` the stage opening and the locked legalization (duplicate finder) | A change to `flow/eco.tcl`, `flow/hold_fix.tcl` or `flow/reroute.tcl` reruns those stages on both levels, so it waits for the next change that needs one |
+| ECO, hold-fix and slew-fix scripts | `flow/eco.tcl` keeps its own wire removal, DRT-1231 reading and legalize-and-fill steps, which `flow/reroute.tcl` and `flow/hold_fix.tcl` repeat; `flow/slew_fix.tcl` repeats the stage opening and the extraction tail of both, and the ECO round's list of every signal net for its whole reroute; `flow/size_fix.tcl` the stage opening and the locked legalization; `flow/vt_fix.tcl` the stage opening, the endpoint, path and net-slew procedures of `flow/size_fix.tcl` and the slew report reading of `flow/slew_fix.tcl` (duplicate finder) | A change to `flow/eco.tcl`, `flow/hold_fix.tcl`, `flow/reroute.tcl` or `flow/size_fix.tcl` reruns those stages (the top's hold fix takes 1 h 16 min), so it waits for the next change that needs one |
 | ECO reroute on kept wires | On the kept wires of run 038's routed top, the ECO round's reroute of 4,615 nets had 23,153 violations after the router's first pass, 2,181 after its second and 18,981 at 80% of its third, the same in runs 038 and 039; the slice's second round took 52 minutes where its whole routing took 23 (run 021). Where the violations lie was not read. | The top now routes every signal net again in its ECO round (`ECO_REROUTE=whole`, runs/039). The slice keeps the partial reroute of its second round, which is signed off. |
-| Top west data ports | The 492 data ports lie on the west edge beside slices 0 and 1, whose area has no rows, so each port net crosses a slice on M6 to a port buffer at the spine's edge, 115 to 157 um away. Output buffers reached 420 ps of slew after routing (runs/038) and input buffers' inputs 438.7 ps (runs/034). | The ECO round of run 040 left the output-port buffers as they were (worst 455.4 ps after it): it repairs on placement estimates, where none of the 248 slew misses of the extracted wires shows. Run 041's sizing on the extracted wires swapped up the drivers of 52 of the 62 nets over the slew limit, most of them output-port buffers; of the 10 left, seven are driven from input ports. The reroute after it left 46 pins over the slew limit, and the slew repair did not complete (runs/041). An input net is driven by the port's driving cell and can take no buffer over the slice. |
-| Timing moves with every whole reroute at the top | Sizing judged on the ECO round's extracted wires reached setup -5.0 ps; routing every net again in the hold fix gave -74.0 ps (runs/041), as the first detailed routing had moved setup to -54.0 ps (runs/040). Nothing repairs setup after the last reroute. | A repair that needs no new wires (threshold-voltage swaps, whose cells share their footprint) on the last routed database is the next step; not written yet |
-| Slew repair's reroute at the top | On the top, the slew repair's reroute of 79 nets on kept wires stayed at 229 violations from the router's sixth pass to its 64th and stopped on DRT-1231 (runs/041) | The same kind of reroute failed in the top's ECO round (runs 038 and 039); the top's slew repair needs the whole reroute or fewer changed cells. Not changed yet |
-| Far clock pins at port registers | The ECO round buffers each far clock pin beside it; in run 040 these included the latest fill skid port registers, and the round's three worst hold misses (-11.8, -11.4 and -4.0 ps at FF in the sign-off trial) are on their input paths | Found after the round. In run 041 the hold fix put delay buffers on the inputs of `fill_skid[51]`, `[45]` and `[56]` (-10.2, -9.9 and -2.4 ps), and hold after it was -1.6 ps in the flow; the fix in the clock tree is not written |
+| Top west data ports | The 492 data ports lie on the west edge beside slices 0 and 1, whose area has no rows, so each port net crosses a slice on M6 to a port buffer at the spine's edge, 115 to 157 um away. Output buffers reached 420 ps of slew after routing (runs/038) and input buffers' inputs 438.7 ps (runs/034). | The ECO round of run 040 left the output-port buffers as they were (worst 455.4 ps after it): it repairs on placement estimates, where none of the 248 slew misses of the extracted wires shows. Run 041's sizing on the extracted wires swapped up the drivers of 52 of the 62 nets over the slew limit, most of them output-port buffers; of the 10 left, seven are driven from input ports. The reroute after it left 46 pins over the slew limit, and the slew repair did not complete (runs/041). After the slew repair's whole reroute, 33 pins were over; the threshold-voltage swaps took 23 drivers to a faster flavour, which left three output-port buffers over (worst 362.4 ps) and ten loads of input-port nets (worst 389.0 ps at `wire18899/A`) (runs/042). An input net is driven by the port's driving cell and can take no buffer over the slice. |
+| Timing moves with every whole reroute at the top | Sizing judged on the ECO round's extracted wires reached setup -5.0 ps; routing every net again in the hold fix gave -74.0 ps (runs/041), and in the slew repair -104.6 ps (runs/042), as the first detailed routing had moved setup to -54.0 ps (runs/040) | The threshold-voltage swaps after the last reroute (`flow/vt_fix.tcl`) took setup to -20.7 ps in the flow (runs/042); the two endpoints left are input-port paths on which no swap raised the slack. A reroute that keeps the global routes of unchanged nets was not tried. |
+| Slew repair's reroute at the top | On the top, the slew repair's reroute of 79 nets on kept wires stayed at 229 violations from the router's sixth pass to its 64th (runs/041); the first 13 entries of its report were spacing violations between kept clock wires and the supply rails or another clock net, and the rest were not read before the report was overwritten (runs/042). The comment in `flow/slew_fix.tcl` speaks of all 229 as of the first 13; it is corrected at the next change that reruns the stage. Where these violations come from was not found. | The top's slew repair now routes every signal net again (`ECO_REROUTE=whole`), whose detailed routing ended clean in 1 h 16 min (runs/042) and moved setup by 30.6 ps |
+| Far clock pins at port registers | The ECO round buffers each far clock pin beside it; in run 040 these included the latest fill skid port registers, and the round's three worst hold misses (-11.8, -11.4 and -4.0 ps at FF in the sign-off trial) are on their input paths | Found after the round. In run 041 the hold fix put delay buffers on the inputs of `fill_skid[51]`, `[45]` and `[56]` (-10.2, -9.9 and -2.4 ps), and hold after it was -1.6 ps in the flow. On run 042's final database sign-off's hold passes at +0.3 ps, at `fill_data[109]` to `fill_skid[109]`, and the own flat timing misses there by 4.5 ps; the fix in the clock tree is not written |
 | Level settings outside the stamps | The router's threads, the ECO rounds, the ECO reroute and the hold margins of each level (`Makefile`: `LEVEL_router_threads`, `LEVEL_eco_rounds`, `LEVEL_eco_reroute`, `LEVEL_grt_hold_margin`, `LEVEL_post_route_hold_margin`) reach the scripts through the environment, and a stage reruns only when the content of a script, the constraints or the views it reads changes | A change of one of these settings needs the stages that read it removed by hand; a stamp of them would rerun every built stage at its first build |
 | Dates set by hand | The slice's stamps of `flow/global_route.tcl`, `flow/eco.tcl` and `flow/hold_fix.tcl` were dated back after changes that leave the slice's commands as they were (the top's hold repair on its global routes and the top's hold margin), and its global-route database after a rebuild that gave the same DEF (runs/035). When the database stamps came in, each was written once from its database's checksum and given that database's date (runs/040). | A build from a clean checkout runs the slice as run 035 did. Since the database stamps, a stage that writes the same database again stops the chain without any date being set by hand. Once more in run 041: both levels' clock-tree databases and stamps were restored after a tried, uncommitted script change, and the `flow/eco.tcl` stamps set to a comment-only change, with their old dates (runs/041). |
 | Slew repair report parsing | `flow/slew_fix.tcl` reads `report_check_types -max_slew -violators` line by line and stops on any line it cannot parse, such as a pin name long enough to wrap | A stop, not a silent pass; the report's `-no_line_splits` option goes in at the next change that reruns the stage |
@@ -142,7 +138,7 @@ Debian's `rumur`.
 | `make ci` | The test command: sign-off of lock, design, bench and mutants at both levels, the slice flow through global placement with the floorplan check, and the early sign-off of both levels |
 | `make model` | Both Murphi models and their broken variants |
 | `make slice-place`, `make top-place` | A level through placement |
-| `make slice-final`, `make top-final` | A level through clock tree, routing, the ECO rounds, the hold fix, the slew repair, the final database and GDS |
+| `make slice-final`, `make top-final` | A level through clock tree, routing, the ECO rounds, the hold fix, the slew repair, the final database and GDS; at the top also sizing on extracted wires before the hold fix and threshold-voltage swaps after the slew repair |
 | `make handoff` | GDS, LEF, Liberty a corner, netlist, SPEF a corner and the constraints of each mode, for both levels |
 | `make signoff` | Both levels to GDS, then `signoff` on each, the hand-off views and the own checks (`make -k signoff` goes on past a failure) |
 | `make static-checks`, `make static-selftest` | Flat timing, static drop, SLVT share, chain balance, utilization, aspect and channels on the final layouts, and each check failing on a bad case |
@@ -160,4 +156,6 @@ stage runs again when the content of the views it reads changes. Each stage
 reads the database before it through a checksum stamp, so a stage that
 writes the same database again stops the chain there. Detailed routing and
 the ECO stages run on ten threads at the slice and twelve at the top, since
-the router's result depends on the thread count.
+the router's result depends on the thread count. The top's threshold-voltage
+swaps (`5_6_vt`) wrote the same database when run again on the same input
+(run 042).
