@@ -58,7 +58,7 @@ red straps.
 | Slice final timing at SS and FF, flow's mode | closed | setup +18.6 ps, hold +5.1 ps after two ECO rounds, the hold fix and the slew repair; no slew miss | runs/031 |
 | Top routed timing at SS and FF, flow's mode, routed slice's views | closed | final database: setup -20.7 ps (TNS -32.1 ps) on 2 endpoints, hold +0.4 ps, after the slew repair's reroute of every net (setup -104.6 ps) and the threshold-voltage swaps; earlier: -74.0 ps after the hold fix's reroute (run 041), -27.3 ps after the ECO round (run 040) | runs/042 |
 | Top own flat timing over the slices' netlists | closed | setup -6.8 ps at SS, hold -4.5 ps (TNS -11.5 ps) at FF at the top's `fill_data` skid registers (open) | runs/042 |
-| Routing | no overflow, no violation | slice: no overflow, 0 violations after the slew repair; top: 0 violations after the slew repair's reroute, sign-off `routing` passes (0 opens, 0 shorts) | runs/035, runs/042 |
+| Routing | no overflow, no violation | slice: no overflow, 0 violations after the slew repair; top: no overflow at its global routing (run 040), 0 violations after the slew repair's reroute of every net, whose log prints no overflow figure; sign-off `routing` passes (0 opens, 0 shorts) | runs/035, runs/040, runs/042 |
 | Setup and hold in four modes, both levels, sign-off | closed | slice: setup +19.9 ps, hold +5.06 ps, closed (runs 033 and 035); top: setup -17.3 ps at SS on 2 of 17,564 endpoints in func, capture and mbist (open), hold +0.3 ps at FF, passing | runs/033, runs/042 |
 | Slew, sign-off | 320 ps | slice: none over, worst 293.5 ps (run 033); top: 13 pins at SS, worst 389.0 ps at the first load of an input-port net, 1 pin at TT and FF (open) | runs/033, runs/042 |
 | Clock slew and port skew, sign-off | 60 ps, 50 ps | slice: 49.6 ps, 30.3 ps (run 033); top: 51.9 ps, 44.6 ps at SS, passing in every mode | runs/033, runs/042 |
