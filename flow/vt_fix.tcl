@@ -4,10 +4,10 @@
 # Every reroute of the top's signal nets moves setup by tens of ps (run
 # 041: -5.0 ps on the sizing stage's wires, -74.0 ps once the hold fix had
 # routed every net again), and no stage repaired setup after the last one.
-# The kit's R, L and SL flavours of a cell share its layout outside the
-# implant layers: the same size and the same pins. A swap therefore changes
-# no wire, and the extracted parasitics stay valid. Each swap is judged on
-# them, at both corners.
+# The kit's R, L and SL flavours of a cell have the same size and the same
+# pin shapes, which the stage checks for every swap. A swap therefore
+# changes no wire, and the extracted parasitics stay valid. Each swap is
+# judged on them, at both corners.
 #
 # Setup: along the worst path to each endpoint under the margin, each cell
 # (the launching register too, the clock network left out) is tried at each
