@@ -231,9 +231,10 @@ proc vt_pass {pass kind margin} {
 # of the net under the limit is kept, or else the one that leaves the fewest
 # pins over and then the lowest slew on the net, if that is better than
 # before by a pin or by 1 ps; hold is guarded as above.
-# On run 042's final database, the output-port buffers took 23 of the 33
-# misses at SS under the limit this way; the other ten are loads of
-# input-port nets, which no cell of the level drives.
+# In run 042, 33 nets were over the limit after the slew repair: 23
+# drivers were swapped (22 output-port buffers and one inverter), and 20 of
+# those nets came under the limit. The other ten are input-port nets, which
+# no cell of the level drives.
 proc net_worst_slew {net} {
   set worst 0.0
   foreach term [$net getITerms] {
