@@ -209,6 +209,12 @@ was stopped; the stop deleted ``abstract_route/l2p_slice.lef``. The views
 were written again from the rebuilt slice database, and all four files
 came out with the checksums in the top's ``views_route`` stamp, so the
 rebuilt slice's detailed routing gives the views that the top's layout
-was built on. The slice's ECO round and the stages after it were not
-rerun in this run; the slice's final database is that of runs 033 and
-035.
+was built on.
+
+After the top's sign-off, the slice's first ECO round ran again on the
+rebuilt slice database (``make build/l2p_slice/5_3_eco_1.odb``, ten
+router threads, 40 minutes, 18.7 GB). It wrote the same database, with the
+checksum of its stamp, so the chain stopped there: the slice's committed
+scripts give the databases that its final database (runs 033 and 035)
+and the top were built on. The top's threshold-voltage stage, run three
+more times after comment changes, wrote the same database each time.
