@@ -213,7 +213,7 @@ was built on.
 
 After the top's sign-off, the slice's first ECO round ran again on the
 rebuilt slice database (``make build/l2p_slice/5_3_eco_1.odb``, ten
-router threads, 40 minutes, 18.7 GB). It wrote the same database, with the
+router threads, 40 minutes, peak 19.1 GB). It wrote the same database, with the
 checksum of its stamp, so the chain stopped there: the slice's committed
 scripts give the databases that its final database (runs 033 and 035)
 and the top were built on. The top's threshold-voltage stage, run three
