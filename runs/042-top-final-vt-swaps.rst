@@ -214,7 +214,10 @@ was built on.
 After the top's sign-off, the slice's first ECO round ran again on the
 rebuilt slice database (``make build/l2p_slice/5_3_eco_1.odb``, ten
 router threads, 40 minutes, peak 19.1 GB). It wrote the same database, with the
-checksum of its stamp, so the chain stopped there: the slice's committed
-scripts give the databases that its final database (runs 033 and 035)
-and the top were built on. The top's threshold-voltage stage, run three
+checksum of its stamp, so the chain stopped there: up to its first ECO
+round, the slice's committed scripts give the databases that its final
+database (runs 033 and 035) was built on. The slice's later stages were
+not run again; of their scripts, only ``flow/slew_fix.tcl`` changed in
+this run, in the top's branch, and the slice's slew repair reruns on that
+change at its next build. The top's threshold-voltage stage, run three
 more times after comment changes, wrote the same database each time.
