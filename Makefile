@@ -39,6 +39,8 @@ slice_grt_hold_margin := 15
 # Threshold-voltage swaps after the slew repair (flow/vt_fix.tcl): the hold
 # fix's reroute of every net left setup at -18.6 ps at the revised outline
 slice_vt_swap := 1
+# Two slew repairs after the hold fix (see 5_5_slew_2 below)
+slice_slew_rounds := 2
 slice_router_threads := 10
 
 .PHONY: all FORCE
@@ -142,12 +144,21 @@ endif
 $$($(1)_build)/5_5_slew.odb: $$($(1)_stamps)/db/5_4_hold.odb.md5 $$($(1)_stamps)/flow/slew_fix.tcl.md5 $$($(1)_stamps)/flow/reroute.tcl.md5 $$($(1)_stamps)/flow/eco_common.tcl.md5 $$($(1)_routing) $$($(1)_route_check) $$($(1)_common) $$($(1)_constraints)
 	@$$(call run_logged,$$($(1)_env) ECO_SOURCE=5_4_hold ECO_TARGET=5_5_slew $$(call router,$$($(1)_router_threads)) flow/slew_fix.tcl,$$($(1)_build)/logs/5_5_slew.log)
 
+# A second slew repair on the first one's extracted wires, for a level that
+# sets LEVEL_slew_rounds = 2. The first round's reroute can leave a net that
+# it rerouted over the limit: on the slice, the eight in-flight buffer flops
+# of one net, 95 um from their driver, reached 329.8 ps against 320 after it.
+# With nothing over the limit the round passes the database on unchanged.
+$(1)_slew_source := $$(if $$(filter 2,$$($(1)_slew_rounds)),5_5_slew_2,5_5_slew)
+$$($(1)_build)/5_5_slew_2.odb: $$($(1)_stamps)/db/5_5_slew.odb.md5 $$($(1)_stamps)/flow/slew_fix.tcl.md5 $$($(1)_stamps)/flow/reroute.tcl.md5 $$($(1)_stamps)/flow/eco_common.tcl.md5 $$($(1)_routing) $$($(1)_route_check) $$($(1)_common) $$($(1)_constraints)
+	@$$(call run_logged,$$($(1)_env) ECO_SOURCE=5_5_slew ECO_TARGET=5_5_slew_2 $$(call router,$$($(1)_router_threads)) flow/slew_fix.tcl,$$($(1)_build)/logs/5_5_slew_2.log)
+
 # Threshold-voltage swaps for setup and hold on the slew repair's extracted
 # wires, which they leave in place, for a level that sets LEVEL_vt_swap = 1
-$$($(1)_build)/5_6_vt.odb: $$($(1)_stamps)/db/5_5_slew.odb.md5 $$($(1)_stamps)/flow/vt_fix.tcl.md5 $$($(1)_stamps)/flow/eco_common.tcl.md5 $$($(1)_routing) $$($(1)_common) $$($(1)_constraints)
-	@$$(call run_logged,$$($(1)_env) ECO_SOURCE=5_5_slew ECO_TARGET=5_6_vt $$(OPENROAD) flow/vt_fix.tcl,$$($(1)_build)/logs/5_6_vt.log)
+$$($(1)_build)/5_6_vt.odb: $$($(1)_stamps)/db/$$($(1)_slew_source).odb.md5 $$($(1)_stamps)/flow/vt_fix.tcl.md5 $$($(1)_stamps)/flow/eco_common.tcl.md5 $$($(1)_routing) $$($(1)_common) $$($(1)_constraints)
+	@$$(call run_logged,$$($(1)_env) ECO_SOURCE=$$($(1)_slew_source) ECO_TARGET=5_6_vt $$(OPENROAD) flow/vt_fix.tcl,$$($(1)_build)/logs/5_6_vt.log)
 
-$(1)_final_source := $$(if $$(filter 1,$$($(1)_vt_swap)),5_6_vt,5_5_slew)
+$(1)_final_source := $$(if $$(filter 1,$$($(1)_vt_swap)),5_6_vt,$$($(1)_slew_source))
 $$($(1)_build)/6_final.odb: $$($(1)_stamps)/db/$$($(1)_final_source).odb.md5 $$($(1)_stamps)/flow/final.tcl.md5 $$($(1)_route_check) $$($(1)_common) $$($(1)_constraints)
 	@$$(call run_logged,$$($(1)_env) SOURCE_DB=$$($(1)_build)/$$($(1)_final_source).odb $$(OPENROAD) flow/final.tcl,$$($(1)_build)/logs/6_final.log)
 
@@ -256,7 +267,7 @@ top_layout_stages := $(addprefix $(top_build)/,2_1_floorplan.odb 2_2_pdn.odb 2_3
   3_1_gplace.odb 3_2_scan.odb 3_place.odb 4_cts.odb 5_1_grt.odb 5_2_route.odb)
 $(top_layout_stages): private export BLOCK_VIEWS := abstract_route
 $(top_layout_stages): $(top_stamps)/views_route.md5
-top_eco_stages := $(addprefix $(top_build)/,5_3_eco_1.odb 5_3_eco.odb 5_4_hold.odb 5_5_slew.odb 5_6_vt.odb 6_final.odb)
+top_eco_stages := $(addprefix $(top_build)/,5_3_eco_1.odb 5_3_eco.odb 5_4_hold.odb 5_5_slew.odb 5_5_slew_2.odb 5_6_vt.odb 6_final.odb)
 $(top_eco_stages): private export BLOCK_VIEWS := abstract
 $(top_eco_stages): $(top_stamps)/views.md5
 # The top's stream-out merges the final slice's layout

@@ -195,6 +195,7 @@ global_route -congestion_iterations 100 -congestion_report_file $reports/${targe
 # every signal wire comes off.
 set log_file $build_dir/logs/$target.log
 set drc_report $reports/${target}_drc.rpt
+keep_rule_wires
 for {set attempt 1} {1} {incr attempt} {
   set failed [catch {detailed_route -output_drc $drc_report -droute_end_iter 64 -verbose 1} message]
   set violations [expr {[file exists $drc_report] && [file size $drc_report] > 0}]

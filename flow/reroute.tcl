@@ -9,6 +9,26 @@ proc take_wires_off {nets} {
   }
 }
 
+# The detailed router routes again every net that carries a non-default
+# rule, whether or not its wires were taken off. Of the 96 nets whose routes
+# changed in the slice's slew repair of run 043, 56 were the ones taken off,
+# and 39 of the other 40 were clock nets under the tree builder's
+# double-spacing rules: the roots, the gated roots and the delay nets, whose
+# new routes moved the clock arrival of every register below them. The
+# kept wires of those nets already keep the wider spacing, so the rule comes
+# off every routed net before an ECO's detailed routing, and the router then
+# keeps them. A net whose wires were taken off keeps its rule.
+proc keep_rule_wires {} {
+  set count 0
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getNonDefaultRule] ne "NULL" && [$net getWire] ne "NULL"} {
+      $net setNonDefaultRule NULL
+      incr count
+    }
+  }
+  puts "non-default rule taken off $count routed nets, whose wires the router keeps"
+}
+
 # The nets of the pins that the detailed router names in DRT-1231 (a pin
 # without an access point), from its output
 proc nets_of_pins_without_access {output} {
@@ -52,6 +72,7 @@ proc last_violation_count {output} {
 # pin's net comes off too and the router runs again; any other failure, or
 # violations left at the end, stop the stage.
 proc route_with_access_retries {drc_report output_file attempts} {
+  keep_rule_wires
   for {set attempt 1} {1} {incr attempt} {
     file delete -force $drc_report
     set failed [catch {tee -file $output_file [list detailed_route -output_drc $drc_report -droute_end_iter 64 -verbose 1]} message]
