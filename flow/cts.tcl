@@ -43,6 +43,119 @@ clock_tree_synthesis -buf_list $clock_buffers -root_buf BUFx16f_ASAP7_75t_L \
   -repair_clock_nets
 stage_log "clock tree built"
 
+# Hang every register or clock gate that the tree builder left far from its
+# leaf buffer on the nearest leaf net of the same branch. On the top's run
+# 045 the tree left 36 such clock pins over 60 um from their driver, up to
+# 113 um (TAP shift registers in the spine) and 83 um for a fill skid
+# register on a port path, with no later stage to repair them before
+# routing. A pin moves only to a leaf of its own branch (the nets below one
+# clock gate or root, reached through buffers only) whose driver's clock
+# arrival lies within far_sink_ps of its own driver's on placement
+# estimates, so that it keeps its latency: the tree builder's delay
+# buffers put some leaves of a branch later than others. A pin with no
+# such leaf within reach gets a buffer of its own beside it.
+set far_sink_um 45
+set far_sink_ps 10.0
+proc clock_branch_root {net} {
+  for {set depth 0} {$depth < 64} {incr depth} {
+    set driver ""
+    foreach term [$net getITerms] {
+      if {[$term isOutputSignal]} { set driver [$term getInst] }
+    }
+    if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} {
+      return $net
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+  error "clock branch deeper than 64 buffers above [$net getName]"
+}
+
+# The latest clock arrival at the output of a net's driver, in ps
+proc driver_arrival {net} {
+  foreach term [$net getITerms] {
+    if {[$term isOutputSignal]} {
+      set pin [get_pins "[[$term getInst] getName]/[[$term getMTerm] getName]"]
+      return [get_property $pin arrival_max_rise]
+    }
+  }
+  error "no driver on clock net [$net getName]"
+}
+
+proc rehang_far_sinks {limit_um window_ps} {
+  set block [ord::get_db_block]
+  set_propagated_clock [all_clocks]
+  estimate_parasitics -placement
+  set limit [expr {$limit_um * 1000}]
+  set far {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    set location [driver_location $net]
+    if {$location eq ""} continue
+    lassign $location driver_x driver_y
+    foreach term [$net getITerms] {
+      if {[$term isOutputSignal]} continue
+      set master [[$term getInst] getMaster]
+      if {[string match BUF* [$master getName]] || [$master isBlock]} continue
+      lassign [$term getAvgXY] found x y
+      set distance [expr {abs($x - $driver_x) + abs($y - $driver_y)}]
+      if {$distance > $limit} {
+        lappend far [list $term $distance]
+      }
+    }
+  }
+  set moved 0
+  set buffered 0
+  foreach item $far {
+    lassign $item term distance
+    set net [$term getNet]
+    lassign [$term getAvgXY] found x y
+    set best ""
+    set best_distance $distance
+    set own_arrival [driver_arrival $net]
+    foreach leaf [ungated_leaf_nets [clock_branch_root $net]] {
+      set location [driver_location $leaf]
+      if {$location eq ""} continue
+      if {abs([driver_arrival $leaf] - $own_arrival) > $window_ps} continue
+      # Leave out the nets of the SRAMs' and blocks' own clock buffers,
+      # which are clocked apart from the registers
+      set feeds_macro 0
+      foreach load [$leaf getITerms] {
+        if {[[[$load getInst] getMaster] isBlock]} { set feeds_macro 1 }
+      }
+      if {$feeds_macro} continue
+      lassign $location leaf_x leaf_y
+      set leaf_distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+      if {$leaf_distance < $best_distance} {
+        set best $leaf
+        set best_distance $leaf_distance
+      }
+    }
+    set pin_name "[[$term getInst] getName]/[[$term getMTerm] getName]"
+    if {$best ne "" && $best_distance <= $limit} {
+      $term disconnect
+      $term connect $best
+      incr moved
+      puts [format "far clock pin %s: %.1f um from %s, moved to %s at %.1f um (driver %+.1f ps)" $pin_name \
+              [expr {$distance / 1000.0}] [$net getName] [$best getName] [expr {$best_distance / 1000.0}] \
+              [expr {[driver_arrival $best] - $own_arrival}]]
+      continue
+    }
+    set name clkbuf_far_[incr buffered]
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx4_ASAP7_75t_L] $name]
+    set new_net [odb::dbNet_create $block ${name}_net]
+    $new_net setSigType CLOCK
+    $term disconnect
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $new_net
+    $term connect $new_net
+    $buffer setLocation [expr {int($x) - 1000}] [expr {int($y)}]
+    $buffer setPlacementStatus PLACED
+    puts [format "far clock pin %s: %.1f um from %s, no leaf of its branch and latency within %d um, buffer %s beside it" \
+            $pin_name [expr {$distance / 1000.0}] [$net getName] $limit_um $name]
+  }
+  puts "[llength $far] clock pins over $limit_um um from their driver: $moved moved to a nearer leaf, $buffered buffered"
+}
+
 # Clock each SRAM from a buffer of its own beside its clock pin, fed from
 # the net above the ungated leaf buffer nearest to it. The SRAM is then
 # clocked a little ahead of the registers around it, which helps the 50 ps
@@ -149,6 +262,7 @@ foreach {term net_name} $block_clock_pins {
   $buffer setPlacementStatus PLACED
   puts [format "%s/clk on %s, fed from %s" [[$term getInst] getName] $name [$feed getName]]
 }
+rehang_far_sinks $far_sink_um $far_sink_ps
 global_connect
 if {[llength $block_clock_pins]} {
   estimate_parasitics -placement
