@@ -389,4 +389,7 @@ signoff-slice: $(slice_build)/6_final.gds
 signoff-top: $(top_build)/6_final.gds signoff-slice
 	$(SIGNOFF) signoff/l2p_top.toml --out $(signoff_out)/l2p_top
 
-signoff: signoff-top handoff static-checks gatesim
+signoff: signoff-top handoff static-checks static-views gatesim
+
+# The hand-off views are checked against each other once they are written
+static-views: handoff

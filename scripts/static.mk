@@ -149,6 +149,40 @@ static-picture:
 	@$(static_picture) --layout $(static_top_gds) --lef $(static_slice_views)/l2p_slice.lef \
 	  --block l2p_slice $(static_slice_gds) --straps M8 M9 --output $(static_picture_dir)/l2p_top.png
 
+# Hand-off views checked against each other: LEF against GDS, netlist
+# against database and LEF, and each corner's Liberty against the timing of
+# the netlist with its parasitics. The top's flat session reads the slice's
+# Liberty view for its slices.
+static_handoff ?= build/handoff
+static_views_slice ?= $(static_handoff)/l2p_slice
+static_views_top ?= $(static_handoff)/l2p_top
+static_views_slice_db ?= $(static_slice_db)
+static_views_top_db ?= $(static_top_db)
+static_views_slice_lyt ?= $(static_slice_dir)/klayout.lyt
+static_views_top_lyt ?= $(static_top_dir)/klayout.lyt
+static_views_tolerance ?= 5
+static_views_sta ?= $(static_timeout) sta -no_init -no_splash -exit -threads 2
+static_views_openroad ?= $(static_timeout) openroad -no_init -no_splash -exit -threads 2
+static_views_dir := $(static_build)/views
+static_views_check = $(static_python) $(static_scripts)/check_views.py --tolerance $(static_views_tolerance) \
+  --sta "$(static_views_sta)" --openroad "$(static_views_openroad)"
+
+.PHONY: static-views
+static-views:
+	@mkdir -p $(static_views_dir)
+	@failed=0; \
+	echo "-- l2p_slice"; \
+	$(call static_run,$(static_views_check) --level l2p_slice --handoff $(static_views_slice) \
+	  --database $(static_views_slice_db) --technology $(static_views_slice_lyt) \
+	  --work $(static_views_dir)/l2p_slice,$(static_views_dir)/l2p_slice.log) \
+	  || failed=1; \
+	echo "-- l2p_top"; \
+	$(call static_run,$(static_views_check) --level l2p_top --handoff $(static_views_top) \
+	  --database $(static_views_top_db) --technology $(static_views_top_lyt) --block $(static_views_slice) \
+	  --work $(static_views_dir)/l2p_top,$(static_views_dir)/l2p_top.log) \
+	  || failed=1; \
+	test $$failed = 0
+
 # Negative cases: each check must fail on its case, for the stated reason
 static_selftest_dir := $(static_build)/selftest
 static_expect = $(static_python) $(static_scripts)/expect_failure.py --name $(1) --expect '$(2)' \
@@ -160,6 +194,9 @@ static_case_session = $(static_timing_env) VIEW=$(1) CORNER=$(2) REPORT_DIR=$(st
   BLOCK_SPEF=$(static_cases)/$(4) BLOCK_LIBERTY=$(static_cases)/timing_block.lib \
   $(static_sta) $(static_scripts)/flat_timing.tcl \
   > $(static_selftest_dir)/$(3)/$(1)_$(2).log 2>&1 || { echo "the $(1) session of $(3) did not run"; exit 1; }
+
+static_views_case = $(static_views_check) --level views_case --handoff $(static_selftest_dir)/views/$(1) \
+  --database $(static_cases)/views_case.def --corners typical --work $(static_selftest_dir)/views/work_$(1)
 
 static-selftest:
 	@rm -rf $(static_selftest_dir)
@@ -214,4 +251,18 @@ static-selftest:
 	  $(static_scripts)/chain_balance.py --level plain_case --chains $(static_cases)/chains_plain_flop.txt
 	@$(call static_expect,picture_missing,cannot read .*missing.gds: no such file) $(static_python) \
 	  $(static_scripts)/layout_picture.py --layout $(static_selftest_dir)/missing.gds --output $(static_selftest_dir)/missing.png
+	@$(static_python) $(static_cases)/views_case.py --cases $(static_cases) --out $(static_selftest_dir)/views \
+	  --sta "$(static_views_sta)" > $(static_selftest_dir)/views_case.log 2>&1 \
+	  || { echo "the views case was not built (log $(static_selftest_dir)/views_case.log)"; exit 1; }
+	@$(call static_views_case,good) > $(static_selftest_dir)/views_good.log 2>&1 \
+	  || { echo "FAIL views_good: the check failed on the good case (log $(static_selftest_dir)/views_good.log)"; exit 1; }
+	@echo "PASS views_good: $$(tail -n 1 $(static_selftest_dir)/views_good.log)"
+	@$(call static_expect,views_pin_moved,FAIL views views_case: pin_shapes: data_out) \
+	  $(call static_views_case,pin_moved)
+	@$(call static_expect,views_missing_instance,FAIL views views_case: database_instances: second_reg) \
+	  $(call static_views_case,missing_instance)
+	@$(call static_expect,views_shifted_arcs,FAIL views views_case: typical setup slack: data_in.* -25) \
+	  $(call static_views_case,shifted_arcs)
+	@$(call static_expect,views_missing_parasitics,FAIL views views_case: cannot read .*views_case_typical.spef) \
+	  $(call static_views_case,missing_parasitics)
 	@echo "static-selftest: every check failed on its case for the expected reason"
