@@ -173,7 +173,13 @@ $$($(1)_build)/6_final.gds: $$($(1)_stamps)/db/6_final.odb.md5
 	  -rd out_file=$$@ -rd tech_file=$$($(1)_build)/klayout.lyt -rd layer_map= \
 	  -r $$(FLOW_HOME)/util/def2stream.py,$$($(1)_build)/logs/6_gds.log)
 
-.PHONY: $(1)-synth $(1)-floorplan $(1)-pdn $(1)-scan $(1)-gplace $(1)-stitch $(1)-place $(1)-cts $(1)-grt $(1)-route $(1)-final
+# Slack on global-route parasitics against extraction, on the detailed
+# routes, for the 20 worst setup and hold endpoints of either
+$$($(1)_build)/reports/5_2_route_correlation.txt: $$($(1)_stamps)/db/5_2_route.odb.md5 $$($(1)_stamps)/flow/correlate.tcl.md5 $$($(1)_routing) $$($(1)_common) $$($(1)_constraints)
+	@$$(call run_logged,$$($(1)_env) SOURCE=5_2_route $$(OPENROAD) flow/correlate.tcl,$$($(1)_build)/logs/5_2_correlate.log)
+
+.PHONY: $(1)-synth $(1)-floorplan $(1)-pdn $(1)-scan $(1)-gplace $(1)-stitch $(1)-place $(1)-cts $(1)-grt $(1)-route $(1)-final $(1)-correlate
+$(1)-correlate: $$($(1)_build)/reports/5_2_route_correlation.txt
 $(1)-cts: $$($(1)_build)/4_cts.odb
 $(1)-grt: $$($(1)_build)/5_1_grt.odb
 $(1)-route: $$($(1)_build)/5_2_route.odb
