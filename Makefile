@@ -232,11 +232,13 @@ top_scan_clocks := clk pclk
 top_block_lefs := $(slice_build)/abstract/l2p_slice.lef
 top_block_gds := $(slice_build)/6_final.gds
 # One ECO round at the top: with hold repaired on its global routes, a round
-# changes few cells and routes again only the nets around them
+# changes few cells and routes again only the nets around them. The top
+# once routed every signal net again in its ECO stages, since its kept wires
+# hemmed the rerouted ones in; the router was then routing the clock nets
+# under the tree's non-default rules again as well, which the ECO stages
+# now prevent (flow/reroute.tcl).
 top_eco_rounds := 1
-# and routes every signal net again in it, as its kept wires hemmed the
-# rerouted ones in
-top_eco_reroute := whole
+top_eco_reroute :=
 top_router_threads := 12
 # Hold repaired on the global routes with this margin, in ps, and after
 # detailed routing with a smaller one (the slice's stages use 15 ps)

@@ -91,51 +91,13 @@ foreach inst [$block getInsts] {
 }
 legalize_and_fill $locked
 
-# Take the wires off every net that touches a changed cell or a cell beside
-# one. The detailed router stopped on pins of untouched flops next to new
-# hold buffers whose old wires it could no longer reach (DRT-1231).
-set bins [dict create]
-set bin_size 5000
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] isBlock] || [[$inst getMaster] getName] in $fill_cells} continue
-  set box [$inst getBBox]
-  for {set x [expr {[$box xMin] / $bin_size}]} {$x <= [$box xMax] / $bin_size} {incr x} {
-    for {set y [expr {[$box yMin] / $bin_size}]} {$y <= [$box yMax] / $bin_size} {incr y} {
-      dict lappend bins $x,$y $inst
-    }
-  }
-}
-set reach 600
+# Take the wires off every net of a changed cell and the short nets of the
+# cells beside one. The detailed router stopped on pins of untouched flops
+# next to new hold buffers whose old wires it could no longer reach
+# (DRT-1231).
 set changed [changed_cells $before]
-set nearby [dict create]
-foreach inst $changed {
-  dict set nearby [$inst getName] $inst
-  set box [$inst getBBox]
-  set x0 [expr {[$box xMin] - $reach}]
-  set x1 [expr {[$box xMax] + $reach}]
-  set y0 [expr {[$box yMin] - $reach}]
-  set y1 [expr {[$box yMax] + $reach}]
-  for {set x [expr {$x0 / $bin_size}]} {$x <= $x1 / $bin_size} {incr x} {
-    for {set y [expr {$y0 / $bin_size}]} {$y <= $y1 / $bin_size} {incr y} {
-      if {![dict exists $bins $x,$y]} continue
-      foreach other [dict get $bins $x,$y] {
-        set other_box [$other getBBox]
-        if {[$other_box xMax] >= $x0 && [$other_box xMin] <= $x1 && [$other_box yMax] >= $y0 && [$other_box yMin] <= $y1} {
-          dict set nearby [$other getName] $other
-        }
-      }
-    }
-  }
-}
-set touched [dict create]
-dict for {name inst} $nearby {
-  foreach term [$inst getITerms] {
-    set net [$term getNet]
-    if {$net ne "NULL" && ![$net isSpecial]} {
-      dict set touched [$net getName] $net
-    }
-  }
-}
+set nearby [cells_near $changed 600]
+set touched [nets_around $changed 600]
 
 # Where the changed cells and their neighbours are more than half of the
 # cells, the kept wires hem the new ones in: the slice's first round changed
@@ -180,7 +142,7 @@ if {$whole} {
   set rerouted [whole_reroute_nets $changed]
   set scope "every signal net"
 } else {
-  set rerouted [dict values $touched]
+  set rerouted $touched
   set scope "the nets of changed cells and their neighbours"
 }
 take_wires_off $rerouted
@@ -197,7 +159,7 @@ set log_file $build_dir/logs/$target.log
 set drc_report $reports/${target}_drc.rpt
 keep_rule_wires
 for {set attempt 1} {1} {incr attempt} {
-  set failed [catch {detailed_route -output_drc $drc_report -droute_end_iter 64 -verbose 1} message]
+  set failed [catch {detailed_route -output_drc $drc_report -droute_end_iter [end_iteration $whole] -verbose 1} message]
   set violations [expr {[file exists $drc_report] && [file size $drc_report] > 0}]
   if {!$failed && !$violations} break
   if {$attempt >= 3} {

@@ -5,11 +5,9 @@
 # few endpoints short. A third round of the same kind would resize and move
 # hundreds of cells. Here each load pin whose hold slack is under the margin
 # gets delay buffers in front of it, placed beside it, with every other cell
-# locked, and the signal nets are routed again as a whole on new guides.
-# Rerouting only the nets near the new buffers stopped every time on a pin
-# without an access point (DRT-1231) in the router's third iteration. The
-# whole reroute moves hold as an ECO round's does, so the margin is the
-# ECO's 15 ps.
+# locked, and the nets around the new buffers are routed again. A whole
+# reroute moves hold as an ECO round's does, so the margin is the ECO's
+# 15 ps.
 
 source [file join [file dirname [info script]] common.tcl]
 source [file join [file dirname [info script]] routing.tcl]
@@ -89,27 +87,33 @@ foreach inst [$block getInsts] {
 }
 legalize_and_fill $locked
 
-# Route every signal net again on new guides; clock nets keep their wires,
-# since no buffer is on them. Rerouting only the nets on the new buffers'
-# pins stopped at 113 spacing and short violations on M1 and M2 beside the
-# buffers, hemmed in by the neighbours' kept wires. Adding the nets of every
-# cell within 0.6 um, then within 3 um, of a new buffer stopped three times
-# in the router's third iteration with DRT-1231 on a kept net's pin, and
-# each retry starts the router again from its first iteration.
+# Route again the nets of the new buffers and the short nets of the cells
+# within 0.6 um of one, on the kept wires, and where that does not end
+# clean, every signal net on new guides. Before the clock wires were kept, a reroute of the
+# buffers' own nets stopped at 113 spacing and short violations on M1 and
+# M2 beside them, and one that took in their neighbours stopped three times
+# in the router's third iteration with DRT-1231 on a kept net's pin.
 set buffers {}
 foreach inst [$block getInsts] {
   if {[dict exists $existing [$inst getName]] || [[$inst getMaster] getName] in $fill_cells} continue
   lappend buffers $inst
 }
-set nets {}
-foreach net [$block getNets] {
-  if {![$net isSpecial] && [$net getSigType] eq "SIGNAL"} {
-    lappend nets $net
-  }
-}
-puts "[llength $buffers] buffers, [llength $nets] signal nets rerouted"
+set nets [nets_around $buffers 600]
+puts "[llength $buffers] buffers, [llength $nets] nets rerouted"
 take_wires_off $nets
 global_route -congestion_iterations 100 -congestion_report_file $reports/${target}_congestion.rpt
-route_with_access_retries $reports/${target}_drc.rpt $reports/${target}_route.log 3
+if {[catch {route_with_access_retries $reports/${target}_drc.rpt $reports/${target}_route.log 3 0} message]} {
+  puts "partial reroute failed: $message"
+  set nets {}
+  foreach net [$block getNets] {
+    if {![$net isSpecial] && [$net getSigType] eq "SIGNAL"} {
+      lappend nets $net
+    }
+  }
+  puts "[llength $nets] signal nets rerouted"
+  take_wires_off $nets
+  global_route -congestion_iterations 100 -congestion_report_file $reports/${target}_congestion.rpt
+  route_with_access_retries $reports/${target}_drc.rpt $reports/${target}_route.log 3
+}
 
 write_rerouted

@@ -29,6 +29,117 @@ proc keep_rule_wires {} {
   puts "non-default rule taken off $count routed nets, whose wires the router keeps"
 }
 
+# The cells within reach (database units) of any of the given cells, those
+# included, by name
+proc cells_near {cells reach} {
+  global fill_cells
+  set bins [dict create]
+  set bin_size 5000
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] isBlock] || [[$inst getMaster] getName] in $fill_cells} continue
+    set box [$inst getBBox]
+    for {set x [expr {[$box xMin] / $bin_size}]} {$x <= [$box xMax] / $bin_size} {incr x} {
+      for {set y [expr {[$box yMin] / $bin_size}]} {$y <= [$box yMax] / $bin_size} {incr y} {
+        dict lappend bins $x,$y $inst
+      }
+    }
+  }
+  set nearby [dict create]
+  foreach inst $cells {
+    dict set nearby [$inst getName] $inst
+    set box [$inst getBBox]
+    set x0 [expr {[$box xMin] - $reach}]
+    set x1 [expr {[$box xMax] + $reach}]
+    set y0 [expr {[$box yMin] - $reach}]
+    set y1 [expr {[$box yMax] + $reach}]
+    for {set x [expr {$x0 / $bin_size}]} {$x <= $x1 / $bin_size} {incr x} {
+      for {set y [expr {$y0 / $bin_size}]} {$y <= $y1 / $bin_size} {incr y} {
+        if {![dict exists $bins $x,$y]} continue
+        foreach other [dict get $bins $x,$y] {
+          set other_box [$other getBBox]
+          if {[$other_box xMax] >= $x0 && [$other_box xMin] <= $x1 && [$other_box yMax] >= $y0 && [$other_box yMin] <= $y1} {
+            dict set nearby [$other getName] $other
+          }
+        }
+      }
+    }
+  }
+  return $nearby
+}
+
+# The signal and clock nets on the given cells, supplies left out
+proc nets_of {cells} {
+  set nets [dict create]
+  foreach inst $cells {
+    foreach term [$inst getITerms] {
+      set net [$term getNet]
+      if {$net ne "NULL" && ![$net isSpecial]} {
+        dict set nets [$net getName] $net
+      }
+    }
+  }
+  return [dict values $nets]
+}
+
+# The nets to route again around changed cells: every net of a changed
+# cell, and the short nets of the cells within reach (database units) of
+# one, which free the pins beside the new cells. A long net of an unchanged
+# neighbour keeps its wires: on the top, a port crossing beside a new hold
+# buffer lost its 133 um of M6, came back as 120 um of M2 and 50 um of M3,
+# and setup fell from +33.6 to -84.2 ps. A pin that the router then finds
+# without access has its net taken off by the retries.
+proc nets_around {changed reach {short_um 20}} {
+  set units [[ord::get_db_tech] getDbUnitsPerMicron]
+  set nets [dict create]
+  foreach net [nets_of $changed] {
+    dict set nets [$net getName] $net
+  }
+  set kept 0
+  foreach net [nets_of [dict values [cells_near $changed $reach]]] {
+    if {[dict exists $nets [$net getName]]} continue
+    if {[net_span $net] > $short_um * $units} {
+      incr kept
+      continue
+    }
+    dict set nets [$net getName] $net
+  }
+  puts "[dict size $nets] nets around [llength $changed] cells, $kept long nets of their neighbours kept"
+  return [dict values $nets]
+}
+
+# Half the perimeter of the box around a net's pins, in database units
+proc net_span {net} {
+  set xs {}
+  set ys {}
+  foreach term [$net getITerms] {
+    lassign [$term getAvgXY] found x y
+    lappend xs $x
+    lappend ys $y
+  }
+  foreach term [$net getBTerms] {
+    foreach pin [$term getBPins] {
+      set box [$pin getBBox]
+      lappend xs [$box xMin]
+      lappend ys [$box yMin]
+    }
+  }
+  if {[llength $xs] < 2} {
+    return 0
+  }
+  set xs [lsort -integer $xs]
+  set ys [lsort -integer $ys]
+  return [expr {[lindex $xs end] - [lindex $xs 0] + [lindex $ys end] - [lindex $ys 0]}]
+}
+
+# The router's last iteration for a whole reroute, or for a partial one. A
+# partial reroute with the clock wires kept ended in three to seven
+# iterations on the slice, while one that stalls (the top's, before the
+# clock wires were kept, stood at 229 violations from its 6th iteration to
+# its 64th) is better stopped early and routed whole.
+proc end_iteration {whole} {
+  return [expr {$whole ? 64 : 20}]
+}
+
 # The nets of the pins that the detailed router names in DRT-1231 (a pin
 # without an access point), from its output
 proc nets_of_pins_without_access {output} {
@@ -71,11 +182,12 @@ proc last_violation_count {output} {
 # access point, which it did on untouched flops beside new buffers, that
 # pin's net comes off too and the router runs again; any other failure, or
 # violations left at the end, stop the stage.
-proc route_with_access_retries {drc_report output_file attempts} {
+proc route_with_access_retries {drc_report output_file attempts {whole 1}} {
   keep_rule_wires
   for {set attempt 1} {1} {incr attempt} {
     file delete -force $drc_report
-    set failed [catch {tee -file $output_file [list detailed_route -output_drc $drc_report -droute_end_iter 64 -verbose 1]} message]
+    set failed [catch {tee -file $output_file [list detailed_route -output_drc $drc_report \
+                                                 -droute_end_iter [end_iteration $whole] -verbose 1]} message]
     set channel [open $output_file]
     set output [read $channel]
     close $channel
