@@ -98,22 +98,7 @@ foreach inst [$block getInsts] {
   if {[dict exists $existing [$inst getName]] || [[$inst getMaster] getName] in $fill_cells} continue
   lappend buffers $inst
 }
-set nets [nets_around $buffers 600]
-puts "[llength $buffers] buffers, [llength $nets] nets rerouted"
-take_wires_off $nets
-global_route -congestion_iterations 100 -congestion_report_file $reports/${target}_congestion.rpt
-if {[catch {route_with_access_retries $reports/${target}_drc.rpt $reports/${target}_route.log 3 0} message]} {
-  puts "partial reroute failed: $message"
-  set nets {}
-  foreach net [$block getNets] {
-    if {![$net isSpecial] && [$net getSigType] eq "SIGNAL"} {
-      lappend nets $net
-    }
-  }
-  puts "[llength $nets] signal nets rerouted"
-  take_wires_off $nets
-  global_route -congestion_iterations 100 -congestion_report_file $reports/${target}_congestion.rpt
-  route_with_access_retries $reports/${target}_drc.rpt $reports/${target}_route.log 3
-}
+puts "[llength $buffers] buffers"
+reroute_around $buffers
 
 write_rerouted

@@ -131,6 +131,29 @@ proc net_span {net} {
   return [expr {[lindex $xs end] - [lindex $xs 0] + [lindex $ys end] - [lindex $ys 0]}]
 }
 
+# Route again the nets around the given cells on the kept wires, and where
+# that does not end clean, every signal net on new guides
+proc reroute_around {cells} {
+  global reports target
+  set nets [nets_around $cells 600]
+  take_wires_off $nets
+  global_route -congestion_iterations 100 -congestion_report_file $reports/${target}_congestion.rpt
+  if {![catch {route_with_access_retries $reports/${target}_drc.rpt $reports/${target}_route.log 3 0} message]} {
+    return
+  }
+  puts "partial reroute failed: $message"
+  set nets {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {![$net isSpecial] && [$net getSigType] eq "SIGNAL"} {
+      lappend nets $net
+    }
+  }
+  puts "[llength $nets] signal nets rerouted"
+  take_wires_off $nets
+  global_route -congestion_iterations 100 -congestion_report_file $reports/${target}_congestion.rpt
+  route_with_access_retries $reports/${target}_drc.rpt $reports/${target}_route.log 3
+}
+
 # The router's last iteration for a whole reroute, or for a partial one. A
 # partial reroute with the clock wires kept ended in three to seven
 # iterations on the slice, while one that stalls (the top's, before the

@@ -12,13 +12,13 @@
 # Here cells are swapped for larger cells of the same function and
 # threshold voltage, so every net keeps its extracted wire and each swap is
 # judged on it. Only the changed cells are legalized, with every other cell
-# locked; their nets are routed again by the hold fix, which routes every
-# signal net. The one kind of net added is a clock buffer's, for clock
-# sinks whose slew is over the target; those short nets are timed with no
-# wire until the hold fix extracts them.
+# locked, and the nets around them are routed again at the end. The one
+# kind of net added is a clock buffer's, for clock sinks whose slew is over
+# the target; those short nets are timed with no wire until then.
 
 source [file join [file dirname [info script]] common.tcl]
 source [file join [file dirname [info script]] routing.tcl]
+source [file join [file dirname [info script]] route_check.tcl]
 source [file join [file dirname [info script]] reroute.tcl]
 source [file join [file dirname [info script]] eco_common.tcl]
 
@@ -63,7 +63,7 @@ proc larger_masters {name} {
 set swaps [dict create]
 # Clock sinks over the clock slew target at the slow corner get a buffer of
 # their own at their centre, fed from their net, whose wire comes off so
-# that the hold fix routes it again. Sign-off allows 60 ps at the typical
+# that it is routed again. Sign-off allows 60 ps at the typical
 # corner. On run 040, four registers of slice 0's queue and two of the
 # MBIST sequencer hung about 50 um south of their BUFx16f leaf buffer: 105
 # ps at the typical corner in sign-off's trial, 107 to 110 ps here, under
@@ -237,10 +237,10 @@ foreach inst [$block getInsts] {
   }
 }
 legalize_and_fill $locked
-report_stage ${target}_after
+report_stage ${target}_estimated
 
-# The wires stay as they were; the hold fix routes every signal net again
-# and keeps timing on these extracted wires until then
-write_db $build_dir/$target.odb
-file copy -force $source_spef $build_dir/parasitics/$target.spef
-stage_log "$target written"
+# Route again the swapped cells' nets, whose pins moved. With the hold fix
+# rerouting only around its own buffers, two nets of a swapped buffer were
+# left open at sign-off.
+reroute_around $changed_insts
+write_rerouted

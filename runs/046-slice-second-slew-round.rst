@@ -142,9 +142,15 @@ in ``runs/signoff.csv``.
      - 53.3%
      - 53.3%
 
+With the rows removed, ``signoff run signoff/l2p_slice.toml -j 4`` on the
+same layout, into the same folder, passed:
+
+::
+
+  SIGNOFF PASS l2p_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
 Not run
 -------
 
-No sign-off run was made after the two rows were removed, so the slice's
-SIGNOFF PASS at the revised outline still waits for the clean build's run.
-The ECO rounds and the hold fix were not run with the rule change.
+The ECO rounds and the hold fix were not run with the rule change, and the
+slice has not been built from an empty build folder at the revised outline.
