@@ -11,12 +11,10 @@ registers and the TAP are specified in "Peterhead-L2P interface", which these
 notes refer to by section.
 
 Each figure below names the run or the report that it comes from. The
-outline was revised after the first full pass: the slice is sized again,
-and a strip of port buffers is added along the west edge. The revised
-outline has been floorplanned (runs 043 and 045) but not yet taken to a
-final layout. Figures measured on a finished layout therefore come from
-the first full pass, which ended with run 042, and the hand-off views that
-it wrote still have the first outline.
+outline was revised after the first full pass, which ended with run 042:
+the slice is sized again, and a strip of port buffers is added along the
+west edge. Figures of the revised layouts come from runs 046 (slice) and
+047 (top), and a figure that still comes from the first pass says so.
 
 Instantiation
 -------------
@@ -211,9 +209,9 @@ modes. Every crossing is inside the block, behind a synchronizer or a held
 value with a synchronized qualifier, so every port is timed against its own
 clock only. In shift, ``clk`` and ``pclk`` are one tester clock. Timing uses
 30 ps of uncertainty for setup and 8 ps for hold on every clock, with 5%
-on-chip variation on cells and nets. At run 042's sign-off the port skew of
-``clk`` was 44.6 ps at SS against 50 ps, and the clock slew 51.9 ps at TT
-against 60 ps.
+on-chip variation on cells and nets. At run 047's sign-off every register
+on a port path of ``clk`` lay within the port-skew window (the figure reads
+59.3 ps), and the clock slew was 47.4 ps at TT against 60 ps.
 
 Resets
 ------
@@ -301,11 +299,12 @@ every layer from M1 to M9 for its supply.
 The block's static drop is held to 3% of the 0.7 V supply at TT on each
 rail, 2.5% for the top and 0.5% for a slice, with every bump taken as an
 ideal source, so the package and the chip's supply to the bumps come on
-top of it. At run 042's sign-off the top dropped 1.74% on VDD and 1.87% on
-VSS, and its power on the workload was 198.8 mW at TT. The project's own
-check of the same layout, which loads both levels at 1.25 times the worse
-of full-rate traffic and all-macro MBIST, read 2.09% and 2.36% at the top
-and 0.89% and 0.84% in the slice (run 042).
+top of it. The project's own check, which loads both levels at 1.25 times
+the worse of full-rate traffic and all-macro MBIST, read 2.000% on VDD and
+2.129% on VSS at the top and 0.471% and 0.419% in the slice, 2.471% and
+2.547% summed (run 047). Sign-off's own drop analysis read 1.85% (12.95 mV)
+at the top, with its 189 bump points as ideal sources, and its power on the
+workload was 198.3 mW at TT (run 047).
 
 Keep-outs and routing layers
 ----------------------------
@@ -327,21 +326,21 @@ go round the spine from the south west, so every hop is between neighbours
 and each chain ends beside the south pins. The TAP, the ``tck`` domain and
 the reset synchronizers are not on the chains.
 
-.. list-table:: Chains, from run 042's chain order
+.. list-table:: Chains, from run 047's chain order
    :header-rows: 1
 
    * - Part
      - Flip-flops a chain
      - Lockup latches a chain
    * - Top segment
-     - 2,025 to 2,026
+     - 2,026 to 2,027
      - one at its end, and in chain 0 one more where it passes into the
        ``pclk`` flip-flops
    * - Slice chain
      - 1,511 to 1,512
      - one at its end
    * - Whole chain
-     - 8,069 to 8,074, within 0.06% (run 042, own chain check)
+     - 8,070 to 8,075, within 0.06% (run 047, own chain check)
      -
 
 Shift runs ``clk`` and ``pclk`` at 10 ns in phase. ``scan_en`` and
@@ -426,6 +425,40 @@ The gate-level shift, reset and MBIST results come from ``make gatesim`` on
 the final netlists and are written to ``build/gatesim``. The bump centres
 are not in the hand-off folder (see Power).
 
+Accuracy of the views
+---------------------
+
+``make static-views`` checks each level's hand-off views against each
+other. On the slice's hand-off folder of run 046 the outline, the pin
+shapes and labels, the netlist against the database (103,643 and 39,819
+instances) and the ports agree. Two differences remain, and you should
+allow for them:
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - Difference
+     - What to do
+   * - Liberty, setup and hold checks at the inputs
+     - Up to 21.8 ps (setup) and 28.9 ps (hold) better than the slice's own
+       timing at SS, 13.5 and 15.1 ps at FF (``mbist_start`` worst). The
+       model leaves out the 5% derates on the slice's clock tree and paths.
+     - Keep that margin on paths into a slice, or time the top flat over
+       the slice's netlist and parasitics, as ``make static-timing`` does.
+   * - Liberty, early arrival at the outputs
+     - Up to 120.2 ps later than the layout at SS, 65.3 ps at FF
+       (``rsp_req_credit`` worst). The model gives one arc an output, with
+       the late arrival, so hold at the receiving register reads too good.
+     - Check hold on paths out of a slice flat, not on the model.
+   * - GDS, pin stubs
+     - The part of each signal pin between the die edge and the first
+       routed wire (0.24 um of the slice's ``clk`` pin on M4) is drawn only on the
+       pin datatype (``M4.PIN``, ``M6.PIN``), as the flow's stream-out writes
+       it. Supply pins have drawn metal.
+     - If your LVS deck does not count the pin datatype as metal, draw your
+       wire into the pin as far as the block's own wire.
+
 Estimates
 ---------
 
@@ -443,10 +476,9 @@ a ``fakeram_256x128`` and 3 mW a ``fakeregfile_128x64`` under MBIST, taken
 Open items
 ----------
 
-The design is not yet signed off. The slice signed off on the first pass,
-and the top did not. The README gives the current status of both levels,
-and ``signoff/pending`` lists every miss with its figure and run. The
-revised outline has been taken through the floorplan and the power grid
-(runs 043 and 045) but not yet to a final database, so every figure of a
-finished layout above is still the first pass's, and so are the hand-off
-views and the bump feed points in the top's sign-off configuration.
+The design is not yet signed off. Both levels have been laid out at the
+revised outlines (runs 046 and 047), and the hand-off views above come from
+those layouts. The README gives the status of both levels from the latest
+sign-off runs, and ``signoff/pending`` lists every item that stays open
+with its figure and run. A sign-off from an empty build folder has not been
+run at the revised outlines.

@@ -45,3 +45,4 @@ run,name,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells
 044,top-port-strip-trial,grt,-101.2,-620.2,-79.8,0,,78988,
 045,top-strip-on-revised-slice,grt,2.0,0.0,7.4,0,,83193,
 046,slice-second-slew-round,final and GDS,30.9,0.0,5.0,0,0,9653,39816
+047,top-route-at-revised-outline,final and GDS,7.0,0.0,9.2,0,0,83198,48645
