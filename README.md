@@ -33,14 +33,17 @@ have been laid out again at the revised outlines:
   the short nets beside them (runs 046 and 047).
 
 The slice (111.996 x 167.130 um, 18,718 um2) closes setup (+30.9 ps) and
-hold (+5.0 ps) with no slew miss; its sign-off of run 046 failed only on the
-two pending rows that no longer covered a miss, which were then removed.
+hold (+5.0 ps) with no slew miss.
 The top (283.392 x 354.510 um, 100,465 um2) went from detailed routing to
 its final database in 1 h 30 min, and reads setup +7.0 ps, hold +9.2 ps and
 no slew miss in the flow. Its own flat timing over the slices' netlists
 (+10.8 ps, +4.9 ps) and its own drop, summed with the slice's on each rail
-(2.471% VDD, 2.547% VSS), pass. Both levels pass `signoff` on these layouts: SIGNOFF PASS at the slice (run 046) and at the top (run 047, setup +9.8 ps, hold +9.2 ps, DRC, LVS and the drop passing). They are not yet signed off, since neither run comes from an empty build folder, and the own check of the hand-off views fails at both levels. `signoff/pending` lists
-what stays open. The picture shows the routed top with its M8 and M9
+(2.471% VDD, 2.547% VSS), pass. Both levels pass `signoff` on these
+layouts: SIGNOFF PASS at the slice (run 046) and at the top (run 047,
+setup +9.8 ps, hold +9.2 ps, DRC, LVS and the drop passing). They are not
+signed off yet, because neither run comes from an empty build folder and
+the own check of the hand-off views fails at both levels.
+`signoff/pending` lists what stays open. The picture shows the routed top with its M8 and M9
 supply straps over the four slices (run 047); the slice of run 043 is in
 `runs/img/l2p_slice_043.png`.
 
