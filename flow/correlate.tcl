@@ -47,29 +47,25 @@ foreach kind {max min} {
 foreach corner {slow fast} {
   read_spef -corner $corner $spef
 }
-foreach kind {max min} {
-  dict set worst $kind extracted [worst_endpoints $kind $path_count]
-}
+set names [dict create]
 set extracted [dict create]
 foreach kind {max min} {
-  set names [lsort -unique [concat [dict get $worst $kind grt] [dict get $worst $kind extracted]]]
-  dict set extracted $kind [slacks $names $kind]
+  dict set names $kind [lsort -unique [concat [dict get $worst $kind grt] [worst_endpoints $kind $path_count]]]
+  dict set extracted $kind [slacks [dict get $names $kind] $kind]
 }
 
 # Global-route parasitics again for the same endpoints
 estimate_parasitics -global_routing
 set grt [dict create]
 foreach kind {max min} {
-  set names [lsort -unique [concat [dict get $worst $kind grt] [dict get $worst $kind extracted]]]
-  dict set grt $kind [slacks $names $kind]
+  dict set grt $kind [slacks [dict get $names $kind] $kind]
 }
 
 set channel [open $reports/${source}_correlation.txt w]
 puts $channel "Slack on global-route parasitics against extraction, $source, ps"
 foreach kind {max min} label {setup hold} {
-  set names [lsort -unique [concat [dict get $worst $kind grt] [dict get $worst $kind extracted]]]
   set rows {}
-  foreach name $names {
+  foreach name [dict get $names $kind] {
     set g [dict get $grt $kind $name]
     set e [dict get $extracted $kind $name]
     lappend rows [list $name $g $e [expr {$e - $g}]]

@@ -97,7 +97,7 @@ legalize_and_fill $locked
 # (DRT-1231).
 set changed [changed_cells $before]
 set nearby [cells_near $changed 600]
-set touched [nets_around $changed 600]
+set touched [nets_around $changed $nearby]
 
 # Where the changed cells and their neighbours are more than half of the
 # cells, the kept wires hem the new ones in: the slice's first round changed
@@ -107,12 +107,7 @@ set touched [nets_around $changed 600]
 # changed cell is on them, and the design is routed again as a whole on new
 # guides.
 proc whole_reroute_nets {cells} {
-  set nets {}
-  foreach net [[ord::get_db_block] getNets] {
-    if {![$net isSpecial] && [$net getSigType] eq "SIGNAL"} {
-      lappend nets $net
-    }
-  }
+  set nets [signal_nets]
   foreach inst $cells {
     foreach term [$inst getITerms] {
       set net [$term getNet]

@@ -89,10 +89,11 @@ legalize_and_fill $locked
 
 # Route again the nets of the new buffers and the short nets of the cells
 # within 0.6 um of one, on the kept wires, and where that does not end
-# clean, every signal net on new guides. Before the clock wires were kept, a reroute of the
-# buffers' own nets stopped at 113 spacing and short violations on M1 and
-# M2 beside them, and one that took in their neighbours stopped three times
-# in the router's third iteration with DRT-1231 on a kept net's pin.
+# clean, every signal net on new guides. Before the clock wires were kept,
+# a reroute of the buffers' own nets stopped at 113 spacing and short
+# violations on M1 and M2 beside them, and one that took in their
+# neighbours stopped three times in the router's third iteration with
+# DRT-1231 on a kept net's pin.
 set buffers {}
 foreach inst [$block getInsts] {
   if {[dict exists $existing [$inst getName]] || [[$inst getMaster] getName] in $fill_cells} continue

@@ -67,6 +67,17 @@ proc cells_near {cells reach} {
   return $nearby
 }
 
+# Every signal net, clock and supply nets left out
+proc signal_nets {} {
+  set nets {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {![$net isSpecial] && [$net getSigType] eq "SIGNAL"} {
+      lappend nets $net
+    }
+  }
+  return $nets
+}
+
 # The signal and clock nets on the given cells, supplies left out
 proc nets_of {cells} {
   set nets [dict create]
@@ -82,20 +93,19 @@ proc nets_of {cells} {
 }
 
 # The nets to route again around changed cells: every net of a changed
-# cell, and the short nets of the cells within reach (database units) of
-# one, which free the pins beside the new cells. A long net of an unchanged
+# cell, and the short nets of the nearby cells (from cells_near), which free the pins beside the new cells. A long net of an unchanged
 # neighbour keeps its wires: on the top, a port crossing beside a new hold
 # buffer lost its 133 um of M6, came back as 120 um of M2 and 50 um of M3,
 # and setup fell from +33.6 to -84.2 ps. A pin that the router then finds
 # without access has its net taken off by the retries.
-proc nets_around {changed reach {short_um 20}} {
+proc nets_around {changed nearby {short_um 20}} {
   set units [[ord::get_db_tech] getDbUnitsPerMicron]
   set nets [dict create]
   foreach net [nets_of $changed] {
     dict set nets [$net getName] $net
   }
   set kept 0
-  foreach net [nets_of [dict values [cells_near $changed $reach]]] {
+  foreach net [nets_of [dict values $nearby]] {
     if {[dict exists $nets [$net getName]]} continue
     if {[net_span $net] > $short_um * $units} {
       incr kept
@@ -135,19 +145,14 @@ proc net_span {net} {
 # that does not end clean, every signal net on new guides
 proc reroute_around {cells} {
   global reports target
-  set nets [nets_around $cells 600]
+  set nets [nets_around $cells [cells_near $cells 600]]
   take_wires_off $nets
   global_route -congestion_iterations 100 -congestion_report_file $reports/${target}_congestion.rpt
   if {![catch {route_with_access_retries $reports/${target}_drc.rpt $reports/${target}_route.log 3 0} message]} {
     return
   }
   puts "partial reroute failed: $message"
-  set nets {}
-  foreach net [[ord::get_db_block] getNets] {
-    if {![$net isSpecial] && [$net getSigType] eq "SIGNAL"} {
-      lappend nets $net
-    }
-  }
+  set nets [signal_nets]
   puts "[llength $nets] signal nets rerouted"
   take_wires_off $nets
   global_route -congestion_iterations 100 -congestion_report_file $reports/${target}_congestion.rpt

@@ -89,15 +89,7 @@ legalize_and_fill $locked
 
 # Route again the nets of the new, resized or moved cells
 set changed [changed_cells $before]
-set nets [dict create]
-foreach inst $changed {
-  foreach term [$inst getITerms] {
-    set net [$term getNet]
-    if {$net ne "NULL" && ![$net isSpecial]} {
-      dict set nets [$net getName] $net
-    }
-  }
-}
+set nets [nets_of $changed]
 # A level that asks for the whole reroute (ECO_REROUTE = whole) routes every
 # signal net again, and the clock nets of changed cells. At the top, 41
 # changed cells with their 79 nets rerouted on the kept wires stayed at 229
@@ -108,17 +100,13 @@ foreach inst $changed {
 # read. This repeats the ECO round's net list, which lives in its own stage
 # script.
 if {[info exists ::env(ECO_REROUTE)] && $::env(ECO_REROUTE) eq "whole"} {
-  foreach net [$block getNets] {
-    if {![$net isSpecial] && [$net getSigType] eq "SIGNAL"} {
-      dict set nets [$net getName] $net
-    }
-  }
+  set nets [lsort -unique [concat $nets [signal_nets]]]
   set scope "every signal net and the changed cells' clock nets"
 } else {
   set scope "the changed cells' nets"
 }
-puts "[llength $changed] cells changed, [dict size $nets] nets rerouted: $scope"
-take_wires_off [dict values $nets]
+puts "[llength $changed] cells changed, [llength $nets] nets rerouted: $scope"
+take_wires_off $nets
 global_route -congestion_iterations 100 -congestion_report_file $reports/${target}_congestion.rpt
 route_with_access_retries $reports/${target}_drc.rpt $reports/${target}_route.log 3
 
