@@ -87,9 +87,9 @@
       "+test=burst",
       "+test=ecc",
       "+test=backpressure +seed=3",
-      "+test=resets",
+      "+test=resets,mbist_reset_race,snapshot_reset_race",
       "+test=regs",
-      "+test=ordering",
+      "+test=ordering,promote_toggle",
       "+test=random +seed=1",
       "+test=random +seed=2"
     ]

@@ -319,8 +319,8 @@ So 64 updates of one span, pages 0 to 63 in that order, with PPAs ``p`` to
 ``p + 63``, install the extent with base ``p`` and raise its promotion event,
 as long as no other update of that span comes between them. Updates of other
 spans may come between them. Promotion is enabled by ``CTRL.promote_en``. An
-update accepted while it is clear is never marked and does not change the
-tracker.
+update accepted while it is clear is never marked and starts or advances no
+row, but it still clears a row that tracks its span.
 
 Events
 ~~~~~~
@@ -357,10 +357,13 @@ These rules give the outcome wherever requests meet.
    current mapping, because an update of that page would answer first from the
    in-flight buffer, and the pages of a promotion are answered from the fine
    tier (``result`` 1) with the same PPA as the extent. Every write-back
-   finishes within 64 cycles of the acceptance of its request while the engine
-   runs within its rated throughput with ``lookup_rsp_ready``, ``promo_ready``
-   and ``demo_ready`` high, so a lookup accepted 64 or more cycles later sees
-   the change.
+   finishes within 64 cycles of the acceptance of its request, so a lookup
+   accepted 64 or more cycles later sees the change. This bound holds for
+   traffic at up to the rated request rates given under "Throughput and
+   latency", whether spread over the four slices or all sent to one slice, when
+   ``lookup_rsp_ready``, ``promo_ready`` and ``demo_ready`` have been high for
+   at least 300 cycles before the acceptance and stay high until the
+   write-back.
 5. The sender of fills must make each fill reflect every update that the engine
    accepted in an earlier cycle. An update accepted at the same edge as a fill
    is applied after it.
@@ -390,9 +393,10 @@ Throughput and latency
   lookup and one update every cycle, with fills on top as slice port cycles
   allow.
 * A slice serves a lookup every cycle and an update or fill every two cycles.
-  Back-to-back updates of one span all go to one slice. They are accepted at
-  one a cycle until that slice's queues are full (4 entries in the top and 4 in
-  the slice), and at one every two cycles after that. The requests accepted at
+  Back-to-back updates of one span all go to one slice, and from idle 14 of
+  them are accepted on consecutive cycles. Page fills to one slice whose fine
+  and coarse sets all differ are accepted 20 in a row from idle. After that
+  the rate falls to one every two cycles on average. The requests accepted at
   one edge enter their queues together, so while any slice's queue is full,
   ``lookup_req_ready``, ``update_ready`` and ``fill_ready`` are all low, and
   lookups and fills of every slice follow the burst's pace.
@@ -409,16 +413,20 @@ Reset
      - Effect
    * - ``rst_n``
      - Clears the engine: every stored mapping, the in-flight buffers, the
-       queues, the span trackers, the counters and any MBIST result. After it
-       is released, each slice and the top sweep their macros to zero for 256
-       cycles. ``lookup_req_ready``, ``update_ready`` and ``fill_ready`` stay
-       low until the sweep has finished, within 300 cycles of the release.
-       Asserting ``rst_n`` drops every ready and valid of the clk ports at once,
-       without waiting for an edge.
+       queues, the span trackers, and the counters and their snapshots. It
+       stops a running MBIST and clears its results. After it is released,
+       each slice and the top sweep their macros to zero for 256 cycles.
+       ``lookup_req_ready``, ``update_ready`` and ``fill_ready`` stay low until
+       the sweep has finished, within 300 cycles of the release. Asserting
+       ``rst_n`` drops every ready and valid of the clk ports at once, without
+       waiting for an edge. An MBIST_RUN loaded while ``rst_n`` is asserted, or
+       just before it and before the run has started, starts nothing. A
+       ``SNAPSHOT`` request pending at ``rst_n`` copies nothing, and
+       ``STATUS.snapshot_busy`` still clears.
    * - ``presetn``
      - Returns the APB registers to their reset values and ends a snapshot
-       request in progress. The engine, its counters and the TAP carry on.
-       ``apb_pready`` is low while ``presetn`` is asserted.
+       request in progress. The engine, its counters and their snapshots, and
+       the TAP carry on. ``apb_pready`` is low while ``presetn`` is asserted.
    * - ``trst_n``
      - Puts the TAP in Test-Logic-Reset with IDCODE selected and clears
        SCAN_MODE. A running MBIST finishes, and its results stay readable. The
@@ -527,13 +535,18 @@ ignored.
      - [15:0] tag and [17:16] slice of the last response taken with
        ``ecc_uncorrectable``, [31] valid
 
+Bits not listed read zero and ignore writes. ``SNAPSHOT`` reads zero.
+
 The counters from 0x010 to 0x038 read the snapshot, not the live count. They
-count in the clk domain, are cleared by ``rst_n``, and wrap at 2^32. Take a
-snapshot, wait for ``STATUS.snapshot_busy`` to read 0, then read them. While
-``STATUS.snapshot_busy`` reads 1 they read zero, and a write to ``SNAPSHOT``
-is ignored.
+count in the clk domain and wrap at 2^32. The counters and their snapshots are
+cleared by ``rst_n`` only. Take a snapshot, wait for ``STATUS.snapshot_busy``
+to read 0, then read them. While ``STATUS.snapshot_busy`` reads 1 they read
+zero, and a write to ``SNAPSHOT`` is ignored.
+
 ``CTRL`` bits reach the engine through a synchronizer within 4 clk cycles of
-the write.
+the write. A request accepted 4 or more clk cycles after a ``CTRL`` write uses
+the new value. One accepted earlier that is still in the engine may use
+either.
 
 Test access port
 ----------------
@@ -553,8 +566,9 @@ bit first.
      - 32 bits, 0x14C3214B: version 1, part 0x4C32, manufacturer 0x0A5
    * - 0010
      - SCAN_MODE
-     - 1 bit. Update-DR loads it into ``test_mode``, which holds until the TAP
-       is reset or the register is written again.
+     - 1 bit. Capture-DR loads the present ``test_mode``. Update-DR loads the
+       register into ``test_mode``, which holds until the TAP is reset or the
+       register is written again.
    * - 0011
      - MBIST_RUN
      - 1 bit. Update-DR with 1 starts March C- on all 16 macros at once.

@@ -61,7 +61,8 @@ of S. Every action of the model is one message:
      - Slice
    * - Accepted requests not yet applied
      - 3
-     - 8 in the top and 4 in the slice
+     - 4 in the top queue, 4 in the slice, and up to 6 in the top's input and
+       skid registers
    * - In-flight buffer
      - 2
      - 8
@@ -112,10 +113,14 @@ run, so it is left out.
 The model leaves out ECC, the choice of the victim way (an eviction is a free
 choice), ``CTRL.promote_en``, the distribution over four slices and the
 response order between slices (rule 6), resets, and the timing of every
-message. Credits are modelled as room in a queue. The fetch engine and the
-event receiver always take what is offered in the end, as the interface
-requires of the sender. A fetch engine that breaks that requirement is not
-modelled.
+message. It drops a page fill only when the fine set, as every earlier request
+left it, holds the page, and it then expects the page to hit. The drop of
+decision 6 on an update or page fill that is still in the in-flight buffer
+after a later request evicted its page is therefore not checked, nor the miss
+that follows it. Credits are modelled as room in a queue. The fetch engine
+and the event receiver always take what is offered in the end, as the
+interface requires of the sender. A fetch engine that breaks that requirement
+is not modelled.
 
 Pipeline model
 --------------
@@ -563,11 +568,15 @@ with the fix.
 5. The write-back forced by a full buffer applies when an update or fill is at
    the head of the input FIFO, and an entry in its extra cycle counts as
    occupied.
-6. A page fill is dropped when its fine set, as every earlier request left it,
-   holds a valid entry of the page. An earlier update of the page whose entry
-   a later request evicted does not drop it. The drop is decided in S3. A
-   lookup whose S1 falls in or before that cycle returns the fill's PPA, and a
-   later one does not match the fill.
+6. A page fill is dropped when the fine tier holds a valid entry of the page or
+   the in-flight buffer holds an update or page fill of the page, as
+   "Peterhead-L2P interface", section "Page fill", states. The buffer entry
+   drops the fill even when a later request has evicted the page from its fine
+   set, or when the update wrote the page with an uncorrectable error, and the
+   page then misses. An update of page P, an update that evicts P one cycle
+   later, and a page fill of P 0 to 3 cycles after that give this case. The
+   drop is decided in S3. A lookup whose S1 falls in or before that cycle
+   returns the fill's PPA, and a later one does not match the fill.
 7. Every RMW reads and writes back both its fine set and its coarse set. An
    extent fill uses the fine set of page 0 of its span, which it writes back
    unchanged, so it takes part in fine-set forwarding.

@@ -523,8 +523,8 @@ The worst case is counted in port cycles of its slice.
      - The fill is pushed into the queue of its slice at edge 1 and can read at
        edge 3 at the earliest
    * - Queue and FIFO
-     - 30
-     - At most 15 requests ahead of it: 8 in the top queue of its slice, 3 of a
+     - 22
+     - At most 11 requests ahead of it: 4 in the top queue of its slice, 3 of a
        group that waits in the input registers while the fill waits in the skid
        register, and 4 in the slice FIFO. Each takes at most two port cycles,
        its read and either one write-back or one cycle of set spacing. A lookup
@@ -540,8 +540,8 @@ The worst case is counted in port cycles of its slice.
      - 8
      - Then at most 7 older entries and the fill write back, one a cycle
    * - Total
-     - 58
-     - 6 cycles within the 64 that "Peterhead-L2P interface", section
+     - 50
+     - 14 cycles within the 64 that "Peterhead-L2P interface", section
        "Ordering", rule 4, states
 
 The count assumes that the requests ahead of the fill find their response and
@@ -549,9 +549,20 @@ event credits. With ``lookup_rsp_ready``, ``promo_ready`` and ``demo_ready``
 high, the return and event outputs of the top take one entry a cycle, and they
 share it among the four slices by round robin. A request can therefore still
 wait up to four cycles for each credit when all four slices return at the same
-time. The 6 spare cycles absorb one or two such waits, but not contention that
+time. The 14 spare cycles absorb three such waits, but not contention that
 lasts for the whole window. Case b of the ordering run and the pipeline model
 check the bound on a steady lookup stream to the slice of the fill.
+
+A stall of any of the three readies leaves up to 8 responses and 4 events a
+slice waiting in the top. With all traffic on one slice, the other slices'
+entries leave within 32 transfers once the readies are high again. The output
+then returns a credit to the busy slice every cycle, and the count holds. On
+spread traffic at the rated lookup rate the response output has no spare
+cycle, so the contention can outlast the stall, and this count does not bound
+how long it lasts. The 300 cycles of high readies that rule 4 asks for before
+the acceptance rest on simulation instead. At the rated request rates, spread
+and on one slice, every write-back accepted 300 or more cycles after the last
+stall finished within 64 cycles.
 
 ECC
 ~~~
@@ -601,8 +612,8 @@ use. The slice starts with four event credits, one for each entry of its event
 queue in the top.
 
 Marks come in update order into a mark FIFO of 32 entries. S3 of each update
-takes the oldest mark, and fills and lookups take none. At most 13 marks can
-wait (8 for updates in the top queue, 4 in the input FIFO and 1 in S2). The
+takes the oldest mark, and fills and lookups take none. At most 9 marks can
+wait (4 for updates in the top queue, 4 in the input FIFO and 1 in S2). The
 FIFO cannot fill and needs no credits.
 
 Initialization sweep
@@ -707,7 +718,9 @@ tracker follows on the mark stream.
 
 The mark thus reaches the slice no later than one cycle after its update, and
 always before S3 of the update. With ``CTRL.promote_en`` clear, the mark is
-sent with ``req_mark_promote`` low and the row is not written.
+sent with ``req_mark_promote`` low, and no row is started or advanced. The row
+is still written whenever the update's span matches it, with the valid bit
+clear, because the update breaks the run that the row tracks.
 
 Updates of one row at consecutive edges meet in the register file. The second
 reads at the edge where the first writes and gets the old row. A bypass
@@ -715,7 +728,7 @@ register holding the last written row and its index replaces the read data.
 Compare, advance and bypass thus form a one-cycle loop. The row keeps the next
 PPA itself. The loop compares it with the PPA of the update, and the row that
 it writes holds that PPA plus one, which is computed outside the loop. Only the
-valid bit of the written row depends on the compare.
+valid bit of the written row depends on the compare and on ``promote_en``.
 
 After ``rst_n`` the top writes zero into the 128 rows of each tracker inside
 the slices' 256-cycle sweep (design review R8).
@@ -831,14 +844,20 @@ and do not limit this. The workload run measures the rate.
 
 A run of updates to one span goes to one slice and shares one coarse set. That
 slice reads one every two cycles (design review R10). While the engine accepts
-one a cycle, the backlog grows by one update every two cycles, first in the
-slice FIFO and then in the top queue. When that queue is full, the next update
-waits in the input registers, the one after it in the skid register, and the
-shared ready falls. From then on the engine accepts about one request every two
-cycles. Lookups of that slice wait behind the updates in order. Lookups of the
-other slices are held to the same pace, because the readies are shared. The
-rate follows from the requirement that a slice serves an update every two
-cycles, and the design keeps it. The burst run measures it.
+one a cycle, the backlog grows by one update every two cycles. It takes three
+entries of the slice FIFO, whose fourth request credit is on its way back, and
+then the four entries of the top queue. When that queue is full, the next
+update waits in the input registers, the one after it in the skid register,
+and the shared ready falls. From idle, 14 updates are thus accepted back to
+back: 5 that the slice has read, 3 in its FIFO, 4 in the top queue and one in
+each of the input and skid registers. Page fills to one slice whose fine and
+coarse sets all differ need no set spacing and read one a cycle until the
+in-flight buffer is full, so 20 are accepted before the ready falls. From then
+on the engine accepts about one request every two cycles. Lookups of that
+slice wait behind the updates in order. Lookups of the other slices are held
+to the same pace, because the readies are shared. The rate follows from the
+requirement that a slice serves an update every two cycles, and the design
+keeps it. The burst run measures it.
 
 Clocks, modes and resets
 ------------------------
@@ -891,7 +910,8 @@ starts nothing in another.
      - Carries on
    * - ``rst_n``
      - Top ``clk`` logic: queues, credits, trackers (by their sweep), counters
-       and snapshots, MBIST sequencer and results. Slices, each through its own
+       and snapshots, MBIST sequencer and results, the ``clk`` side of the
+       snapshot and MBIST start handshakes. Slices, each through its own
        synchronizer: FIFO, pipeline, in-flight buffer, mark FIFO, victim
        counter, credits, then the sweep.
      - APB registers, TAP. The ``clk`` copy of ``CTRL`` follows the register
@@ -938,9 +958,12 @@ Clock domain crossings
        the slices within 4 cycles.
    * - Snapshot request and acknowledge
      - ``pclk``, ``clk``, ``pclk``
-     - Four-phase handshake, one ``l2p_sync`` each way. The ``clk`` side copies
-       on the rising request only, so clearing the request by ``presetn``
-       copies nothing.
+     - Four-phase handshake, one ``l2p_sync`` each way, built against
+       ``presetn`` and ``rst_n``. The ``clk`` side copies on the rising request
+       only, so clearing the request by ``presetn`` copies nothing. A copy also
+       needs a flag that ``rst_n`` clears and that is set once the synchronized
+       request reads 0, so a request raised before or during ``rst_n`` copies
+       nothing, while its acknowledge still completes the handshake.
    * - Counter snapshots
      - ``clk``, ``pclk``
      - Held data, read only after the acknowledge
@@ -949,8 +972,12 @@ Clock domain crossings
      - Level, ``l2p_sync``
    * - MBIST start request and acknowledge
      - ``tck``, ``clk``, ``tck``
-     - Four-phase handshake, one ``l2p_sync`` each way. A toggle would start a
-       run when ``trst_n`` cleared it.
+     - Four-phase handshake, one ``l2p_sync`` each way, built against
+       ``trst_n`` and ``rst_n``. A toggle would start a run when ``trst_n``
+       cleared it. The TAP holds its request through ``rst_n``, so a start also
+       needs a flag that ``rst_n`` clears and that is set once the synchronized
+       request reads 0. A request raised before or during ``rst_n`` is
+       acknowledged and starts nothing.
    * - MBIST ``done``
      - ``clk``, ``tck``
      - Level, ``l2p_sync``
@@ -1149,5 +1176,6 @@ Known risks
        from the first routed area
    * - The extent fill bound under contention for the shared return and event
        outputs
-     - The derivation keeps 6 cycles spare. Contention from all four slices for
-       the whole window can exceed it.
+     - The derivation keeps 14 cycles spare. Contention from all four slices
+       for the whole window can exceed it, and the recovery after a stall of
+       the readies rests on simulation.

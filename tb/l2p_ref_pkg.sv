@@ -237,7 +237,13 @@ package l2p_ref_pkg;
       s = slice_of(lpn);
       row = tracker_row_of(lpn);
       entry = tracker[s][row];
+
+      // Clear the row of the update's own span while promote_en is clear. A
+      // run broken by such an update must not complete once it is set again.
       if (!promote_en) begin
+        if (entry.valid && entry.tag == lpn[31:15]) begin
+          tracker[s][row] = '0;
+        end
         return 1'b0;
       end
       if (lpn[5:0] == 6'd0) begin

@@ -222,6 +222,7 @@ module l2p_tb;
   string  test_name = "";
   int     seed = 1;
   real    period_ns = 1.0;
+  real    tck_half_ns = 10.0;
   longint watchdog_ns = 200000;
   bit     trace = 1'b0;
 
@@ -414,6 +415,12 @@ module l2p_tb;
   longint promotions_mark = 0;
   longint demotions_mark = 0;
 
+  // One lookup whose answer a directed case checks by value
+  bit      watch_armed = 1'b0;
+  lpn_t    watch_lpn = '0;
+  bit      watch_seen = 1'b0;
+  answer_t watch_answer = '0;
+
   // Clocks, from module scope for the same reason as the input copies
   event clocks_go;
 
@@ -438,7 +445,7 @@ module l2p_tb;
     @(clocks_go);
     #(7.1ns);
     forever begin
-      #(10ns);
+      #(tck_half_ns * 1ns);
       tck = ~tck;
     end
   end
@@ -458,6 +465,10 @@ module l2p_tb;
 
     static function void phase(string text);
       $display("PHASE cycle %0d: %s", cycle, text);
+    endfunction
+
+    static function void note(string text);
+      $display("NOTE cycle %0d: %s", cycle, text);
     endfunction
 
     static function bit [63:0] random64();
@@ -805,6 +816,10 @@ module l2p_tb;
       end
       if (answer.result < 2'd3) begin
         result_seen[answer.result]++;
+      end
+      if (watch_armed && item.lpn == watch_lpn) begin
+        watch_seen = 1'b1;
+        watch_answer = answer;
       end
 
       // Compare with the model
@@ -2360,7 +2375,7 @@ module l2p_tb;
       end
     endtask
 
-    // One a cycle until the 8 top and 4 slice queue entries are full, then one every two cycles
+    // One a cycle for at least the first 12 from idle (14 fill the queues and input registers), then at most two cycles apart
     static task expect_burst_rate();
       int gap;
       for (int i = 1; i < update_edges.size(); i++) begin
@@ -3545,7 +3560,10 @@ module l2p_tb;
       set_ctrl(32'h1);
       push_span_run(second, base, 32, 63);
       settle();
-      expect_events(5, 0, "after promote_en cleared and set");
+
+      // Pages 32 to 40 taken with promote_en clear break the run, even at
+      // their expected addresses, so the second span is never promoted
+      expect_events(4, 0, "after promote_en cleared and set");
     endtask
 
     static task ordering_events();
@@ -3713,6 +3731,305 @@ module l2p_tb;
       ordering_page_63();
     endtask
 
+    // Directed cases of resets and promote_en
+
+    // Look up one page on a quiet engine and check its answer by value
+    static task lookup_expect(lpn_t lpn, bit [1:0] result, ppa_t ppa, string when);
+      answer_t want;
+      want.result = result;
+      want.ppa = ppa;
+      watch_armed = 1'b1;
+      watch_lpn = lpn;
+      watch_seen = 1'b0;
+      push_lookup(lpn);
+      settle();
+      watch_armed = 1'b0;
+      if (!watch_seen) begin
+        fail($sformatf("%s: lookup %08h was never answered", when, lpn));
+      end else if (watch_answer != want) begin
+        fail($sformatf("%s: lookup %08h returned %s, expected %s", when, lpn, answer_text(watch_answer),
+                       answer_text(want)));
+      end else begin
+        note($sformatf("%s: lookup %08h returned %s", when, lpn, answer_text(watch_answer)));
+      end
+    endtask
+
+    // Write CTRL on a quiet engine and give the synchronizer 10 cycles
+    static task write_ctrl_quiet(bit [31:0] value);
+      apb_write(REG_CTRL, value);
+      wait_cycles(10);
+      model.promote_en = value[0];
+    endtask
+
+    // Break a span's run with an update taken while promote_en is clear
+    static task test_promote_toggle();
+      span_t span;
+      span_t other;
+      ppa_t base;
+      ppa_t moved;
+
+      span = 26'h11B_93D0;
+      base = 34'h0_CC2A_701A;
+      moved = 34'h0_CC2A_8024;
+      mark_events();
+
+      phase($sformatf("promote_toggle: span %07h pages 0 to 31 from %09h with promote_en set", span, base));
+      push_span_run(span, base, 0, 31);
+      wait_requests();
+      wait_cycles(100);
+
+      phase($sformatf("promote_toggle: promote_en cleared, page 10 moved to %09h", moved));
+      write_ctrl_quiet(32'h0);
+      push_update(lpn_of(span, 10), moved);
+      wait_requests();
+      wait_cycles(100);
+
+      phase("promote_toggle: promote_en set again, pages 32 to 63 in order");
+      write_ctrl_quiet(32'h1);
+      push_span_run(span, base, 32, 63);
+      wait_requests();
+      wait_cycles(100);
+
+      phase("promote_toggle: page 10 returns its newest mapping");
+      lookup_expect(lpn_of(span, 10), RESULT_PAGE, moved, "promote_toggle");
+      expect_events(0, 0, "after a run broken while promote_en was clear");
+
+      span = 26'h11B_9455;
+      base = 34'h0_CC2B_1040;
+      moved = 34'h0_CC2B_3003;
+      mark_events();
+
+      phase($sformatf("promote_toggle: span %07h pages 0 to 40, then page 3 moved with promote_en clear", span));
+      push_span_run(span, base, 0, 40);
+      wait_requests();
+      wait_cycles(100);
+      write_ctrl_quiet(32'h0);
+      push_update(lpn_of(span, 3), moved);
+      wait_requests();
+      wait_cycles(100);
+
+      // Pulse presetn away from the pclk edges that the pready check samples
+      phase("promote_toggle: presetn returns CTRL to its reset value, pages 41 to 63 in order");
+      @(negedge pclk);
+      #(2ns);
+      presetn = 1'b0;
+      repeat (4) @(negedge pclk);
+      #(2ns);
+      presetn = 1'b1;
+      repeat (4) @(posedge pclk);
+      apb_expect(REG_CTRL, CTRL_RESET, "CTRL after presetn");
+      wait_cycles(10);
+      model.promote_en = 1'b1;
+      push_span_run(span, base, 41, 63);
+      wait_requests();
+      wait_cycles(100);
+
+      phase("promote_toggle: page 3 returns its newest mapping after presetn");
+      lookup_expect(lpn_of(span, 3), RESULT_PAGE, moved, "promote_toggle after presetn");
+      lookup_span(span);
+      settle();
+      expect_events(0, 0, "after a run broken before presetn");
+
+      // The other span shares the tracker row but not its tag
+      span = span_at(2, 'h3C, 16'h46E5);
+      other = span_at(2, 'hBC, 16'h46E5);
+      base = 34'h0_CC2C_2000;
+      mark_events();
+
+      phase($sformatf("promote_toggle: span %07h pages 0 to 31, then page 0 of %07h with promote_en clear", span, other));
+      push_span_run(span, base, 0, 31);
+      wait_requests();
+      wait_cycles(100);
+      write_ctrl_quiet(32'h0);
+      push_update(lpn_of(other, 0), 34'h0_CC2C_5000);
+      wait_requests();
+      wait_cycles(100);
+
+      phase("promote_toggle: promote_en set again, pages 32 to 63 complete the run");
+      write_ctrl_quiet(32'h1);
+      push_span_run(span, base, 32, 63);
+      wait_requests();
+      wait_cycles(100);
+      lookup_span(span);
+      settle();
+      expect_events(1, 0, "after another span's page 0 in the row with promote_en clear");
+
+      span = span_at(3, 'h5A, 16'h46E6);
+      base = 34'h0_CC2D_1000;
+      mark_events();
+
+      phase($sformatf("promote_toggle: span %07h pages 0 to 31, pages 32 to 40 in order with promote_en clear", span));
+      push_span_run(span, base, 0, 31);
+      wait_requests();
+      wait_cycles(100);
+      write_ctrl_quiet(32'h0);
+      push_span_run(span, base, 32, 40);
+      wait_requests();
+      wait_cycles(100);
+
+      phase("promote_toggle: promote_en set again, pages 41 to 63 leave the span unpromoted");
+      write_ctrl_quiet(32'h1);
+      push_span_run(span, base, 41, 63);
+      wait_requests();
+      wait_cycles(100);
+      lookup_span(span);
+      settle();
+      expect_events(0, 0, "after a run continued in order while promote_en was clear");
+    endtask
+
+    static task set_tck_period(real period);
+      @(negedge tck);
+      tck_half_ns = period / 2.0;
+    endtask
+
+    // Check that a run request which met rst_n starts nothing after the release
+    static task expect_no_mbist_run(string when);
+      bit [STATUS_BITS-1:0] status;
+      lpn_t pages [SLICES];
+      wait_engine_ready();
+      if (lookup_req_ready && update_ready && fill_ready) begin
+        note($sformatf("%s: request readies high %0d cycles after the release", when, ready_edge[0] - release_edge));
+        touch_every_slice(pages);
+      end else begin
+        fail($sformatf("%s: request readies %b still low %0d cycles after the release", when,
+                       {fill_ready, update_ready, lookup_req_ready}, cycle - release_edge));
+      end
+
+      // Read the result only once a run from the release would have finished
+      while (cycle < release_edge + longint'(MBIST_LIMIT)) begin
+        @(step_done);
+      end
+      read_mbist_status(status);
+      if (status != '0) begin
+        fail($sformatf("%s: MBIST_STATUS reads done %b fail %b cycles %0d, expected all zeros", when, status[0],
+                       status[1], int'(status[261:250])));
+      end else begin
+        note($sformatf("%s: MBIST_STATUS reads all zeros", when));
+      end
+    endtask
+
+    // Raise MBIST_RUN in Update-DR and assert rst_n 1 ns after that tck edge
+    static task mbist_update_meets_reset(real tck_period, int hold);
+      bit unused;
+      string when;
+      when = $sformatf("tck %0.0f ns, rst_n held %0d cycles", tck_period, hold);
+      phase($sformatf("mbist_reset_race: rst_n 1 ns after the Update-DR edge of MBIST_RUN, %s", when));
+      set_tck_period(tck_period);
+      tap_load(IR_MBIST_RUN);
+
+      // Shift a 1 and stop in Update-DR
+      tap_cycle(1'b1, 1'b0, unused);
+      tap_cycle(1'b0, 1'b0, unused);
+      tap_cycle(1'b0, 1'b0, unused);
+      tap_cycle(1'b1, 1'b1, unused);
+      tap_cycle(1'b1, 1'b0, unused);
+
+      // Assert rst_n just after the falling edge that raises the request
+      @(negedge tck);
+      tms = 1'b0;
+      #(1ns);
+      rst_n = 1'b0;
+      @(posedge tck);
+      wait_cycles(hold);
+      release_engine_reset();
+      expect_no_mbist_run(when);
+    endtask
+
+    // Load MBIST_RUN with 1 while rst_n is held
+    static task mbist_run_in_reset(real tck_period, int delay);
+      bit [STATUS_BITS-1:0] data;
+      string when;
+      when = $sformatf("tck %0.0f ns, rst_n released %0d cycles after the scan", tck_period, delay);
+      phase($sformatf("mbist_reset_race: MBIST_RUN loaded with 1 while rst_n is held, %s", when));
+      set_tck_period(tck_period);
+      assert_engine_reset();
+      tap_load(IR_MBIST_RUN);
+      tap_dr(1, {261'd0, 1'b1}, data);
+      wait_cycles(delay);
+      release_engine_reset();
+      expect_no_mbist_run(when);
+    endtask
+
+    // Meet rst_n with MBIST_RUN requests, then run MBIST normally
+    static task test_mbist_reset_race();
+      bit [STATUS_BITS-1:0] status;
+      lpn_t pages [SLICES];
+      mbist_update_meets_reset(20.0, 50);
+      mbist_update_meets_reset(40.0, 250);
+      mbist_run_in_reset(40.0, 20);
+      mbist_run_in_reset(20.0, 2000);
+
+      phase("mbist_reset_race: a later MBIST_RUN gives a clean run of the usual length");
+      start_mbist();
+      poll_mbist(status);
+      expect_mbist_clean(status, "after the requests that met rst_n");
+      expect_mbist_cycles(status);
+      note($sformatf("mbist_reset_race: clean run in %0d cycles", int'(status[261:250])));
+      engine_reset_pulse();
+      touch_every_slice(pages);
+    endtask
+
+    // Wait for the snapshot handshake to end and check every snapshot for zero
+    static task expect_snapshot_cleared(string when);
+      bit [31:0] value;
+      int reads;
+      int nonzero;
+      reads = 0;
+      do begin
+        apb_read(REG_STATUS, value);
+        reads++;
+      end while (value[1] && reads < 20);
+      if (value[1]) begin
+        fail($sformatf("%s: STATUS.snapshot_busy still reads 1 after %0d reads", when, reads));
+      end else begin
+        note($sformatf("%s: STATUS.snapshot_busy reads 0 at read %0d", when, reads));
+      end
+      nonzero = 0;
+      for (bit [11:0] address = REG_LOOKUPS; address <= REG_ECC_LAST; address += 12'd4) begin
+        apb_read(address, value);
+        if (value != 32'h0) begin
+          fail($sformatf("%s: %s reads %08h, expected zero", when, counter_name(address), value));
+          nonzero++;
+        end
+      end
+      if (nonzero == 0) begin
+        note($sformatf("%s: every snapshot register reads zero", when));
+      end
+    endtask
+
+    // Meet rst_n with SNAPSHOT requests
+    static task test_snapshot_reset_race();
+      lpn_t pages [SLICES];
+
+      phase("snapshot_reset_race: a snapshot of nonzero counters");
+      touch_every_slice(pages);
+      check_counters();
+
+      for (int offset = 1; offset <= 2; offset++) begin
+        phase($sformatf("snapshot_reset_race: rst_n asserted %0d ns after the SNAPSHOT write completes", offset));
+        apb_write(REG_SNAPSHOT, 32'h1);
+        #((offset - 1) * 1ns);
+        rst_n = 1'b0;
+        wait_cycles(40);
+        release_engine_reset();
+        wait_engine_ready();
+        expect_snapshot_cleared($sformatf("rst_n %0d ns after the write", offset));
+        touch_every_slice(pages);
+        check_counters();
+      end
+
+      phase("snapshot_reset_race: SNAPSHOT written while rst_n is held");
+      assert_engine_reset();
+      wait_cycles(10);
+      apb_write(REG_SNAPSHOT, 32'h1);
+      wait_cycles(50);
+      release_engine_reset();
+      wait_engine_ready();
+      expect_snapshot_cleared("SNAPSHOT written during rst_n");
+      touch_every_slice(pages);
+      check_counters();
+    endtask
+
   endclass
 
   // Step at the falling edge of clk, where every output of the clk ports is
@@ -3751,9 +4068,22 @@ module l2p_tb;
   // Main
 
   initial begin : main
+    string test_list [$];
+    int    name_start;
+
     if (!$value$plusargs("test=%s", test_name)) begin
       test_name = "workload";
     end
+
+    // Split a comma-separated list of tests, run one after another
+    name_start = 0;
+    for (int i = 0; i <= test_name.len(); i++) begin
+      if (i == test_name.len() || test_name.getc(i) == ",") begin
+        test_list.push_back(test_name.substr(name_start, i - 1));
+        name_start = i + 1;
+      end
+    end
+
     if (!$value$plusargs("seed=%d", seed)) begin
       seed = 1;
     end
@@ -3785,23 +4115,28 @@ module l2p_tb;
     join_none
 
     testbench::phase("power-on reset");
-    testbench::power_on(test_name != "regs");
+    testbench::power_on(test_list[0] != "regs");
     testbench::phase("engine ready");
 
-    case (test_name)
-      "workload": testbench::test_workload();
-      "latency": testbench::test_latency();
-      "mbist": testbench::test_mbist();
-      "mbist_fault": testbench::test_mbist_fault();
-      "burst": testbench::test_burst();
-      "ecc": testbench::test_ecc();
-      "backpressure": testbench::test_backpressure(6000);
-      "resets": testbench::test_resets();
-      "regs": testbench::test_regs();
-      "ordering": testbench::test_ordering();
-      "random": testbench::test_random(6000);
-      default: testbench::fail($sformatf("unknown test %s", test_name));
-    endcase
+    foreach (test_list[t]) begin
+      case (test_list[t])
+        "workload": testbench::test_workload();
+        "latency": testbench::test_latency();
+        "mbist": testbench::test_mbist();
+        "mbist_fault": testbench::test_mbist_fault();
+        "burst": testbench::test_burst();
+        "ecc": testbench::test_ecc();
+        "backpressure": testbench::test_backpressure(6000);
+        "resets": testbench::test_resets();
+        "regs": testbench::test_regs();
+        "ordering": testbench::test_ordering();
+        "random": testbench::test_random(6000);
+        "promote_toggle": testbench::test_promote_toggle();
+        "mbist_reset_race": testbench::test_mbist_reset_race();
+        "snapshot_reset_race": testbench::test_snapshot_reset_race();
+        default: testbench::fail($sformatf("unknown test %s", test_list[t]));
+      endcase
+    end
 
     testbench::phase("final drain and counters");
     testbench::drain();

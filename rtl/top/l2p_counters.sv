@@ -84,8 +84,10 @@ module l2p_counters
     end
   end
 
-  // Copy every counter at the first edge after the synchronized request
+  // Copy every counter at the first edge after the synchronized request. A
+  // request raised before or during rst_n is acknowledged but copies nothing.
   logic request_sync;
+  logic request_seen_low;
   logic copy;
   logic snapshot_clk;
 
@@ -95,13 +97,17 @@ module l2p_counters
     .q   (request_sync)
   );
 
-  assign copy = request_sync && !snapshot_acknowledge;
+  assign copy = request_sync && !snapshot_acknowledge && request_seen_low;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       snapshot_acknowledge <= 1'b0;
+      request_seen_low <= 1'b0;
     end else begin
       snapshot_acknowledge <= request_sync;
+      if (!request_sync) begin
+        request_seen_low <= 1'b1;
+      end
     end
   end
 

@@ -29,8 +29,11 @@ module l2p_mbist_sequencer
   output logic [MBIST_STATUS_W-1:0] status
 );
 
-  // Start on the rising edge of the synchronized request
+  // Start on the rising edge of the synchronized request. The TAP holds its
+  // request through rst_n, so a request must be seen low after the release
+  // before it can start a run; the acknowledge still follows it.
   logic request_sync;
+  logic request_seen_low;
   logic start;
 
   l2p_sync u_request_sync (
@@ -39,15 +42,19 @@ module l2p_mbist_sequencer
     .q   (request_sync)
   );
 
-  assign start = request_sync && !run_acknowledge;
+  assign start = request_sync && !run_acknowledge && request_seen_low;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       run_acknowledge <= 1'b0;
+      request_seen_low <= 1'b0;
       mbist_start <= 1'b0;
       locked <= 1'b0;
     end else begin
       run_acknowledge <= request_sync;
+      if (!request_sync) begin
+        request_seen_low <= 1'b1;
+      end
       mbist_start <= start;
       if (start) begin
         locked <= 1'b1;

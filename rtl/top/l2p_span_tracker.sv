@@ -105,12 +105,14 @@ module l2p_span_tracker
   // Compare and advance, the one-cycle loop through the bypass
   assign span_match = current.valid && (current.tag == stage_tag);
   assign expected = (current.next_page == stage_page) && (current.next_ppa == stage_ppa);
-  assign write = stage_enabled && (stage_first || span_match);
+  assign write = stage_update && ((stage_enabled && stage_first) || span_match);
   assign promote = stage_enabled && span_match && expected && stage_last;
 
   // Start on page 0, advance on the expected page, else clear. Only the
   // valid bit depends on the compare, and a cleared row keeps stale fields.
-  assign written.valid = stage_first || (span_match && expected && !stage_last);
+  // An update taken with promote_en clear still clears its span's row, so
+  // that a run which it broke cannot complete later.
+  assign written.valid = stage_enabled && (stage_first || (span_match && expected && !stage_last));
   assign written.tag = stage_tag;
   assign written.next_page = stage_page + 6'd1;
   assign written.next_ppa = stage_ppa_next;
