@@ -181,4 +181,13 @@ for {set attempt 1} {1} {incr attempt} {
   puts "attempt $attempt: [llength $nets] nets of pins without access taken off"
 }
 
+# Check the whole design after a partial reroute, and route again at any
+# violation that the router left unreported outside the area it worked on
+if {!$whole && [whole_design_violations $drc_report $reports/${target}_check.log]} {
+  set nets [nets_at_violations [violations_in $drc_report] 1000]
+  take_wires_off $nets
+  global_route -congestion_iterations 100
+  route_with_access_retries $drc_report $reports/${target}_route.log 3 0
+}
+
 write_rerouted

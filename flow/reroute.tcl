@@ -17,16 +17,36 @@ proc take_wires_off {nets} {
 # new routes moved the clock arrival of every register below them. The
 # kept wires of those nets already keep the wider spacing, so the rule comes
 # off every routed net before an ECO's detailed routing, and the router then
-# keeps them. A net whose wires were taken off keeps its rule.
+# keeps them. A net whose wires were taken off keeps its rule. The rule's
+# name stays on the net as the property tree_rule, so that a later reroute
+# of the net can put it back (restore_rule).
 proc keep_rule_wires {} {
   set count 0
   foreach net [[ord::get_db_block] getNets] {
-    if {[$net getNonDefaultRule] ne "NULL" && [$net getWire] ne "NULL"} {
+    set rule [$net getNonDefaultRule]
+    if {$rule ne "NULL" && [$net getWire] ne "NULL"} {
+      if {[odb::dbStringProperty_find $net tree_rule] eq "NULL"} {
+        odb::dbStringProperty_create $net tree_rule [$rule getName]
+      }
       $net setNonDefaultRule NULL
       incr count
     }
   }
   puts "non-default rule taken off $count routed nets, whose wires the router keeps"
+}
+
+# Put the tree builder's rule back on a net whose wires come off
+proc restore_rule {net} {
+  set property [odb::dbStringProperty_find $net tree_rule]
+  if {$property eq "NULL"} {
+    return 0
+  }
+  set rule [[ord::get_db_block] findNonDefaultRule [$property getValue]]
+  if {$rule eq "NULL"} {
+    error "no rule [$property getValue] for net [$net getName]"
+  }
+  $net setNonDefaultRule $rule
+  return 1
 }
 
 # The cells within reach (database units) of any of the given cells, those
@@ -206,10 +226,144 @@ proc last_violation_count {output} {
   return [lindex $counts end]
 }
 
+# The violations in a report of the detailed router or of its checker, each
+# as its box in database units and the non-supply nets that it names
+proc violations_in {drc_report} {
+  set block [ord::get_db_block]
+  set units [[ord::get_db_tech] getDbUnitsPerMicron]
+  set channel [open $drc_report]
+  set text [read $channel]
+  close $channel
+  set violations {}
+  foreach {-> sources x0 y0 x1 y1} [regexp -all -inline \
+      {srcs:([^\n]*)\n\s*bbox = \(([-\d.]+), ([-\d.]+)\) - \(([-\d.]+), ([-\d.]+)\)} $text] {
+    set nets {}
+    foreach {-> name} [regexp -all -inline {net:(\S+)} $sources] {
+      set net [$block findNet $name]
+      if {$net eq "NULL"} {
+        set net [$block findNet [string map {\\ ""} $name]]
+      }
+      if {$net eq "NULL"} {
+        error "no net $name, which $drc_report names"
+      }
+      if {![$net isSpecial]} {
+        lappend nets $net
+      }
+    }
+    lappend violations [list [lmap value [list $x0 $y0 $x1 $y1] {expr {round($value * $units)}}] $nets]
+  }
+  if {[llength $violations] != [regexp -all {violation type:} $text]} {
+    error "cannot read every violation of $drc_report"
+  }
+  return $violations
+}
+
+# Whether a box, grown by reach, overlaps any of the violations' boxes
+proc near_violation {box violations reach} {
+  lassign $box x0 y0 x1 y1
+  foreach violation $violations {
+    lassign [lindex $violation 0] vx0 vy0 vx1 vy1
+    if {$x1 >= $vx0 - $reach && $x0 <= $vx1 + $reach && $y1 >= $vy0 - $reach && $y0 <= $vy1 + $reach} {
+      return 1
+    }
+  }
+  return 0
+}
+
+# The nets to route again at violations that the router left: the nets that
+# they name, the short nets of the cells within reach, and every clock net
+# whose pins span a violation, with its tree rule put back. The slice's hold
+# fix of a clean build stood at 12 violations against the M3 and M4 pads of
+# the supply via stacks whether the nets at them or every signal net came
+# off, and routed clean once the clock wires came off too: the kept clock
+# wires leave a signal pin or wire end beside a via stack only one place.
+proc nets_at_violations {violations reach {short_um 20}} {
+  set block [ord::get_db_block]
+  set units [[ord::get_db_tech] getDbUnitsPerMicron]
+  set nets [dict create]
+  foreach violation $violations {
+    foreach net [lindex $violation 1] {
+      dict set nets [$net getName] $net
+    }
+  }
+  set named [dict size $nets]
+  set cells {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} continue
+    set box [$inst getBBox]
+    if {[near_violation [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] $violations $reach]} {
+      lappend cells $inst
+    }
+  }
+  set short 0
+  foreach net [nets_of $cells] {
+    if {![dict exists $nets [$net getName]] && [net_span $net] <= $short_um * $units} {
+      dict set nets [$net getName] $net
+      incr short
+    }
+  }
+  set clocks 0
+  set rules 0
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getSigType] ne "CLOCK"} continue
+    set box [pin_box $net]
+    if {![llength $box] || ![near_violation $box $violations $reach]} continue
+    if {![dict exists $nets [$net getName]]} {
+      dict set nets [$net getName] $net
+      incr clocks
+    }
+    incr rules [restore_rule $net]
+  }
+  puts "[llength $violations] violations: $named nets named in them, $short short nets of the [llength $cells] cells\
+        beside them, $clocks clock nets across them ($rules with their tree rule put back)"
+  return [dict values $nets]
+}
+
+# The box around a net's pins, in database units, or an empty list
+proc pin_box {net} {
+  set xs {}
+  set ys {}
+  foreach term [$net getITerms] {
+    lassign [$term getAvgXY] found x y
+    if {$found} {
+      lappend xs $x
+      lappend ys $y
+    }
+  }
+  if {[llength $xs] < 2} {
+    return {}
+  }
+  set xs [lsort -integer $xs]
+  set ys [lsort -integer $ys]
+  return [list [lindex $xs 0] [lindex $ys 0] [lindex $xs end] [lindex $ys end]]
+}
+
+# Run the detailed router once more with nothing to route, which checks the
+# whole design and repairs what it finds, and return the violations that it
+# leaves. A partial reroute of the slice's ECO round ended with no violation
+# reported and left a data wire against a supply pad on M4, which the router
+# found when it was run again. The router's separate checker (check_drc)
+# is no substitute: on the slice's clean detailed routes it reported 298
+# spacing and end-of-line violations of single nets that the router does
+# not count.
+proc whole_design_violations {drc_report output_file} {
+  file delete -force $drc_report
+  tee -file $output_file [list detailed_route -output_drc $drc_report -droute_end_iter [end_iteration 0] -verbose 1]
+  set channel [open $output_file]
+  set output [read $channel]
+  close $channel
+  set count [last_violation_count $output]
+  puts "whole-design check: $count violations"
+  return $count
+}
+
 # Route detail on the kept wires. Where the router stops on a pin without an
 # access point, which it did on untouched flops beside new buffers, that
-# pin's net comes off too and the router runs again; any other failure, or
-# violations left at the end, stop the stage.
+# pin's net comes off too and the router runs again. Where it ends with
+# violations, the nets at them come off (nets_at_violations, within a
+# micron more in each attempt) and the router runs again. A route that was
+# not whole ends with the whole-design check. Any other failure, or
+# violations left in the last attempt, stop the stage.
 proc route_with_access_retries {drc_report output_file attempts {whole 1}} {
   keep_rule_wires
   for {set attempt 1} {1} {incr attempt} {
@@ -221,14 +375,28 @@ proc route_with_access_retries {drc_report output_file attempts {whole 1}} {
     close $channel
     if {!$failed} {
       set violations [last_violation_count $output]
-      if {$violations > 0} {
-        error "detailed routing left $violations violations, see $drc_report"
+      if {$violations == 0} {
+        if {![file exists $drc_report]} {
+          error "the detailed router wrote no report $drc_report"
+        }
+        if {!$whole} {
+          set violations [whole_design_violations $drc_report [file rootname $output_file]_check.log]
+        }
+        if {$violations == 0} {
+          puts "detailed routing ended with no violation"
+          return
+        }
       }
-      if {![file exists $drc_report]} {
-        error "the detailed router wrote no report $drc_report"
+      file copy -force $drc_report [file rootname $drc_report]_attempt_$attempt.rpt
+      if {$attempt >= $attempts} {
+        error "detailed routing left $violations violations in attempt $attempt, see $drc_report"
       }
-      puts "detailed routing ended with no violation"
-      return
+      set nets [nets_at_violations [violations_in $drc_report] [expr {1000 * $attempt}]]
+      take_wires_off $nets
+      global_route -congestion_iterations 100
+      set whole 0
+      puts "attempt $attempt: $violations violations left, [llength $nets] nets at them taken off"
+      continue
     }
     set nets [nets_of_pins_without_access $output]
     if {![llength $nets] || $attempt >= $attempts} {
