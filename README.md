@@ -112,10 +112,15 @@ the code, or by the duplicate finder, and are not fixed.
 
 RTL freeze is declared at commit `ee68b18`. It contains the whole RTL under
 `rtl/`: the slice (`rtl/slice/`, nine files), the top (`rtl/top/`, eleven
-files) and the shared blocks (`rtl/common/`, eight files), as the testbench,
-the Murphi models and every layout run since were built from it. No later
-report, review or failing test has asked for a change. A change after this
-point needs such a reason, written in its commit.
+files) and the shared blocks (`rtl/common/`, eight files). The top's RTL
+changed once after it, at commit `7143413`, for two faults that directed
+cases showed. An update accepted with `CTRL.promote_en` clear now clears the
+tracker row of its span, so that a run it broke cannot complete later, and
+an MBIST run or a counter snapshot requested before or during `rst_n` starts
+nothing after the release. The bench runs `promote_toggle` and
+`mbist_reset_race` fail on the RTL before that commit. The slice's RTL is as
+frozen. A change after this point needs such a reason, written in its
+commit.
 
 ## Layout of the repository
 
