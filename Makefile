@@ -36,6 +36,13 @@ slice_eco_rounds := 2
 # Hold repaired on the global routes with this margin, in ps, so that the
 # ECO after detailed routing changes few cells
 slice_grt_hold_margin := 15
+# The ECO rounds repair hold with 15 ps of margin, and the hold fix after
+# them buffers the load pins under 10 ps. In a build from an empty folder
+# the rounds left one pin at -1.5 ps and 26 between 12.7 and 15.0 ps, and
+# the hold fix's reroute around 27 buffers, most of them at scan inputs
+# and macro data pins, stood at 21 violations against the supply via
+# stacks beside them (run 049).
+slice_hold_fix_margin := 10
 # Threshold-voltage swaps after the slew repair (flow/vt_fix.tcl): the hold
 # fix's reroute of every net left setup at -18.6 ps at the revised outline
 slice_vt_swap := 1
@@ -57,7 +64,7 @@ define level_flow
 $(1)_stamps := $$($(1)_build)/stamps
 $(1)_env := DESIGN=$$($(1)_design) BUILD_DIR=$$($(1)_build) SDC_FILE=$$($(1)_sdc) BLOCKS="$$($(1)_blocks)" SCAN_CLOCKS="$$($(1)_scan_clocks)" \
   GRT_HOLD_MARGIN=$$($(1)_grt_hold_margin) POST_ROUTE_HOLD_MARGIN=$$($(1)_post_route_hold_margin) \
-  ECO_REROUTE=$$($(1)_eco_reroute)
+  HOLD_FIX_MARGIN=$$($(1)_hold_fix_margin) ECO_REROUTE=$$($(1)_eco_reroute)
 $(1)_common := $$($(1)_stamps)/flow/common.tcl.md5
 $(1)_constraints := $$($(1)_stamps)/$$($(1)_sdc).md5
 

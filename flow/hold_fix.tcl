@@ -16,9 +16,13 @@ source [file join [file dirname [info script]] reroute.tcl]
 source [file join [file dirname [info script]] eco_common.tcl]
 
 set margin_ps 15.0
-# or the margin that the level sets, as in the ECO rounds
+# or the margin that the level sets, as in the ECO rounds, or one of the
+# hold fix's own
 if {[info exists ::env(POST_ROUTE_HOLD_MARGIN)] && $::env(POST_ROUTE_HOLD_MARGIN) ne ""} {
   set margin_ps $::env(POST_ROUTE_HOLD_MARGIN)
+}
+if {[info exists ::env(HOLD_FIX_MARGIN)] && $::env(HOLD_FIX_MARGIN) ne ""} {
+  set margin_ps $::env(HOLD_FIX_MARGIN)
 }
 set most_buffers_a_pin 3
 open_eco_stage
