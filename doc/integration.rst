@@ -479,10 +479,10 @@ a ``fakeram_256x128`` and 3 mW a ``fakeregfile_128x64`` under MBIST, taken
 Open items
 ----------
 
-The design is not yet signed off. Both levels have been laid out at the
-revised outlines (runs 046 and 047), and the hand-off views above come from
-those layouts. The README gives the status of both levels from the latest
-sign-off runs, and ``signoff/pending`` lists every item that stays open
-with its figure and run. A sign-off from an empty build folder has not been
-run at the revised outlines: the build of run 048 stopped at the slice's
-hold fix.
+The design is not yet signed off. The slice is signed off from an empty
+build folder (run 049). The top's complete layout (run 047) is on the RTL
+before commit ``7143413`` and on an earlier slice, and its layout on the
+current RTL had not finished its ECO stages in run 049. The README gives
+the status of both levels from the latest sign-off runs, and
+``signoff/pending`` lists every item that stays open with its figure and
+run.

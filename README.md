@@ -11,48 +11,32 @@ base and an override mask. Four hardened slices (`l2p_slice`, three
 
 ![Routed top](runs/img/l2p_top_047.png)
 
-Neither level is signed off yet. The first full pass routed both levels to
-GDS: the slice passed `signoff` (runs 033 and 035), and the top ended
-SIGNOFF OPEN (run 042), with every miss on a data-port net that crossed a
-west slice with no cell on it. The plan was then revised, and both levels
-have been laid out again at the revised outlines:
+The slice is signed off. A build from an empty folder took it from
+synthesis to SIGNOFF PASS with the committed files (run 049): setup
++8.0 ps at SS, hold +12.7 ps at FF, drop 0.290%, DRC, LVS and routing
+clean, 111.996 x 167.130 um (18,718 um2, 53% utilized).
 
-- the slice core sized for 53% on the routed cell area that the first pass
-  measured, a strap pair at the row ends beside each macro's pin edge, hold
-  repaired on the global routes, and a second slew repair after the hold
-  fix (runs 043 and 046);
-- a west port strip of 8 um at the top, with a `BUFx12f` beside every data
-  input pin driving its M6 crossing and beside the spine cell of every
-  output crossing, the die derived from the slice, the spine and the strip,
-  every channel at most 10 um (runs 044, 045 and 047);
-- clock pins that the tree builder left far from their driver hung on a
-  near leaf of their branch in the clock-tree stage (run 047);
-- ECO stages that keep the routes of the nets they do not change: the
-  router no longer routes the clock nets under the tree's spacing rules
-  again, and an ECO routes again only the nets of its changed cells and
-  the short nets beside them (runs 046 and 047).
+The top is not signed off. Its last complete layout (run 047, setup
++9.8 ps and hold +9.2 ps in `signoff`, SIGNOFF PASS) was made on the RTL
+before commit `7143413`, which changed the span tracker and the MBIST and
+snapshot starts (see RTL freeze), and on a slice built with `make -o`. The
+top on the current RTL and on run 049's slice routed clean, with setup at
+-57.3 ps after detailed routing, on `promo_ready`'s path into the event
+queue's 110 data registers. Its ECO stages had not finished in run 049.
+The hand-off views' Liberty files also lack the derates inside each level.
+`signoff/pending` lists what stays open.
 
-The slice (111.996 x 167.130 um, 18,718 um2) closes setup (+30.9 ps) and
-hold (+5.0 ps) with no slew miss.
-The top (283.392 x 354.510 um, 100,465 um2) went from detailed routing to
-its final database in 1 h 30 min, and reads setup +7.0 ps, hold +9.2 ps and
-no slew miss in the flow. Its own flat timing over the slices' netlists
-(+10.8 ps, +4.9 ps) and its own drop, summed with the slice's on each rail
-(2.471% VDD, 2.547% VSS), pass. Both levels pass `signoff` on these
-layouts: SIGNOFF PASS at the slice (run 046) and at the top (run 047,
-setup +9.8 ps, hold +9.2 ps, DRC, LVS and the drop passing). They are not
-signed off yet, because neither run comes from an empty build folder and
-the own check of the hand-off views fails at both levels on the Liberty
-views. A build from an empty folder (run 048) stopped at the slice's hold
-fix, whose reroute ends with 12 violations at the grid's via stacks that
-the router does not clear; its stages up to there differ from runs 046 and
-047 from the slice's clock tree on. The stream-out now draws metal under
-every pin shape (`flow/pin_metal.py`), and on the layouts of runs 046 and
-047 the GDS then passes sign-off's DRC and LVS and the views check's layout
-part (run 048).
-`signoff/pending` lists what stays open. The picture shows the routed top with its M8 and M9
-supply straps over the four slices (run 047); the slice of run 043 is in
-`runs/img/l2p_slice_043.png`.
+The slice's layout is built from the data flow: its three SRAMs in one
+row across the middle of the core, a strap pair at the row ends beside each macro's pin edge, hold
+repaired on the global routes, two ECO rounds, a hold fix that buffers only
+the pins under 10 ps, and two slew repairs. Every reroute in an ECO stage
+keeps the wires of the nets it does not change, takes off the nets at any
+violation left and routes them again, and ends a partial reroute with the
+router run over the whole design. The top has a west port strip of 8 um
+with a `BUFx12f` beside every data input pin, clock pins that the tree
+builder left far from their driver hung on a near leaf of their branch,
+and M8 and M9 supply straps over the four slices (the picture, run 047).
+The slice of run 049 is in `runs/img/l2p_slice_049.png`.
 
 ## Targets
 
@@ -62,21 +46,21 @@ supply straps over the four slices (run 047); the slice of run 043 is in
 | Updates accepted, spread traffic | 100% | 100% | bench `workload` |
 | Lookup latency without contention | at most 10 cycles | 8 idle, 9 worst in the run | bench `latency` |
 | MBIST of all 16 macros in parallel | at most 3,500 cycles | 2,567 on the final netlists, clean and with a stuck bit in each macro type (own check); in the bench also with several bits failing at several rows of two SRAMs and two trackers | `make gatesim` (run 047), bench `mbist_fault` |
-| SLVT share of cells | at most 32% a level | slice 1.2%, top 2.8% (own check) | runs/046, runs/047 |
-| Scan chains, longest within 2% of shortest | 2% | slice 1,511 to 1,512; top 8,070 to 8,075 a whole chain; shift simulation through every chain passes on the final netlists | `make gatesim`, `make static-checks`, runs/047 |
-| Slice size | about 25,000 cells; die 18,000 to 19,400 um2 (goal) | 26,189 cells synthesized; 111.996 x 167.130 um, 18,718 um2 at the revised outline | runs/043 |
-| Top size | about 35,000 cells (revised plan); die at most 105,000 um2 (goal) | 35,433 cells synthesized; 283.392 x 354.510 um, 100,465 um2 | runs/045 |
-| Static IR drop, own check | 2.5% top, 0.5% slice, at most 3% summed on each rail | slice 0.471% VDD, 0.419% VSS; top 2.000% VDD, 2.129% VSS; summed with the slice's, 2.471% and 2.547% | runs/046, runs/047 |
-| Static IR drop, sign-off | 2.5% top, 0.5% slice | slice 0.290% (fed at its M6 pins); top 1.85% (12.95 mV) at the 189 bump points, passing | runs/046, runs/047 |
-| Slice final timing at SS and FF, flow's mode | closed | setup +30.9 ps, hold +5.0 ps, no slew miss | runs/046 |
-| Top timing at SS and FF, flow's mode, slice's views | closed | setup +7.0 ps, hold +9.2 ps, no slew pin, after one detailed routing and ECO stages that route again only around their changes | runs/047 |
-| Top own flat timing over the slices' netlists | closed | setup +10.8 ps at SS, hold +4.9 ps at FF | runs/047 |
-| Routing | no overflow, no violation | slice: 0 violations, sign-off `routing` passes; top: no overflow at global routing, 0 violations after every reroute; sign-off `routing` passes at both levels (0 opens, 0 shorts) | runs/046, runs/047 |
-| Setup and hold in four modes, both levels, sign-off | closed | slice: setup +30.9 ps, hold +5.0 ps, every mode and corner passing; top: setup +9.8 ps, hold +9.2 ps, every mode and corner passing | runs/046, runs/047 |
-| Slew, sign-off | 320 ps | slice: no pin over; top: no pin over | runs/046, runs/047 |
-| Clock slew and port skew, sign-off | 60 ps, 50 ps | slice: 50.3 ps, port skew 44.0 ps, passing; top: clock slew 47.4 ps at TT; every port register within sign-off's window (port skew figure 59.3 ps), passing | runs/046, runs/047 |
-| Slice utilization, own check | 53% +-2 | 53.3% | runs/046 |
-| Shift, reset and MBIST simulation on the netlist | pass | `make gatesim` on the final netlists: four chains a level, four-state reset and three MBIST runs pass (run 047) | runs/047 |
+| SLVT share of cells | at most 32% a level | slice 1.2% (run 049), top 2.8% (run 047) (own check) | runs/049, runs/047 |
+| Scan chains, longest within 2% of shortest | 2% | slice 1,511 to 1,512 (run 049); top 8,070 to 8,075 a whole chain (run 047); shift simulation through every chain passes on the final netlists (slice run 049, top run 047) | `make gatesim`, `make static-checks`, runs/049, runs/047 |
+| Slice size | about 25,000 cells; die 18,000 to 19,400 um2 (goal) | 26,189 cells synthesized; 111.996 x 167.130 um, 18,718 um2 | runs/049 |
+| Top size | about 35,000 cells (revised plan); die at most 105,000 um2 (goal) | 35,464 cells synthesized; 283.392 x 354.510 um, 100,465 um2 | runs/049 |
+| Static IR drop, own check | 2.5% top, 0.5% slice, at most 3% summed on each rail | slice 0.470% VDD, 0.403% VSS (run 049); top 2.000% VDD, 2.129% VSS, summed with run 046's slice 2.471% and 2.547% (run 047) | runs/049, runs/047 |
+| Static IR drop, sign-off | 2.5% top, 0.5% slice | slice 0.290% (fed at its M6 pins, run 049); top 1.85% (12.95 mV) at the 189 bump points, passing (run 047) | runs/049, runs/047 |
+| Slice final timing at SS and FF, flow's mode | closed | setup +8.0 ps, hold +12.7 ps, no slew miss | runs/049 |
+| Top timing at SS and FF, flow's mode, slice's views | closed | run 047 (RTL before `7143413`): setup +7.0 ps, hold +9.2 ps, no slew pin; run 049 (current RTL) after detailed routing: setup -57.3 ps, hold +1.4 ps, ECO stages not finished | runs/047, runs/049 |
+| Top own flat timing over the slices' netlists | closed | setup +10.8 ps at SS, hold +4.9 ps at FF (RTL before `7143413`) | runs/047 |
+| Routing | no overflow, no violation | slice: 0 violations after every reroute and in the whole-design check, sign-off `routing` passes (run 049); top: no overflow at global routing, 0 violations after every reroute, sign-off `routing` passes (run 047) | runs/049, runs/047 |
+| Setup and hold in four modes, both levels, sign-off | closed | slice: setup +8.0 ps, hold +12.7 ps, every mode and corner passing (run 049); top: setup +9.8 ps, hold +9.2 ps, every mode and corner passing (run 047, RTL before `7143413`) | runs/049, runs/047 |
+| Slew, sign-off | 320 ps | slice: no pin over (run 049); top: no pin over (run 047) | runs/049, runs/047 |
+| Clock slew and port skew, sign-off | 60 ps, 50 ps | slice: clock slew 47.2 ps, port skew 48.4 ps, passing (run 049); top: clock slew 47.4 ps at TT; every port register within sign-off's window (port skew figure 59.3 ps), passing (run 047) | runs/049, runs/047 |
+| Slice utilization, own check | 53% +-2 | 52.8% | runs/049 |
+| Shift, reset and MBIST simulation on the netlist | pass | `make gatesim` on the final netlists: four chains a level, four-state reset and three MBIST runs pass (run 047, RTL before `7143413`); the slice's scan and reset pass on run 049's netlist | runs/047, runs/049 |
 | Mutants caught | 85% of 30, 70% of 20 in control | top 29/30 and 20/20 after the bench's fairness check, slice 30/30 and 18/20 | sign-off `mutants` |
 | Coverage of lines and branches | 90% | top 99.78% and 99.53%, slice 100% and 100%, both in CI | sign-off `coverage` |
 
@@ -102,11 +86,13 @@ the code, or by the duplicate finder, and are not fixed.
 | Global-route parasitics against extraction | On the top's detailed routes, the 20 worst endpoints of either estimate differ by 16.1 ps on average in setup (up to 44.7 ps) and 9.8 ps in hold (up to 21.1 ps), with no correlation of the slacks; hold reads 10 to 21 ps better on the global routes where it misses after extraction (run 047, `make top-correlate`) | The global-route stage repairs hold with a 15 ps margin and the ECO round repairs what extraction shows. A margin or a derate fitted to this correlation was not tried. |
 | ECO repair on placement estimates | The top's ECO round placed `wire18670`, a BUFx24 driving 123 loads (107.7 fF), which reached 515 ps of slew on its extracted wires; the slew repair split it and the threshold-voltage stage recovered the setup (run 047). The slew repair's halfway buffers on port crossings fall over a slice and are legalized up to 58.2 um away. | The final database passes, but the repair of such nets depends on the later stages |
 | Hand-off timing views | The Liberty views leave out the 5% derates inside the level: at SS the slice's model reads setup up to 21.8 ps and hold up to 28.9 ps better than the slice's own timing, and its outputs' early arrival up to 120.2 ps late, so hold at a receiving register reads too good; the top's model reads setup up to 60.7 ps better at its input ports and early arrival up to 51.3 ps late (runs 046, 047 and 048, `make static-views`) | `write_timing_model` sets the constraints' derating factors aside while it builds a model, and writes one late arc an output; the top is also timed flat over the slices' netlists by the own check, which passes |
-| Build from an empty folder | Run 048 built both levels from an empty folder up to the slice's hold fix and the top's detailed routing. The hold fix's partial and whole reroutes both stood at the same 12 violations, scan nets and one clock net against the M3 and M4 landing pads of the via stacks from the M2 rails to the M5 straps. The router, run on the second ECO round's database with nothing to route, finds 2 of them there, left unreported by the round's own partial reroute. Taking off the nets at the violations and routing again, and padding the hold buffers, did not clear them. A probe that took off the clock wires as well routed the same placement clean in 18 min, with setup at -48.7 ps and hold at -19.2 ps after it; with the clock nets' rules put back it stood at one violation. | The reroutes keep the clock nets' wires, and the non-default rules that a clock reroute needs are taken off in the ECO rounds and not kept; the layouts of runs 046 and 047 are not reproduced from committed files |
+| Hold fix beside the supply via stacks | In run 049 the slice's hold fix at a 15 ps margin put 27 buffers beside scan inputs and macro data pins, and its reroute stood at 21 violations against the M3 and M4 pads of the via stacks from the M2 rails to the M5 straps, at the places of run 048. Taking off the nets at the violations, the short nets beside them and 69 clock nets across them (7 with their tree rule put back) did not move them. | The hold fix now buffers only the pins under 10 ps (one pin in run 049), and its reroute ends clean; a hold fix that needs many buffers in those places may stand again. The router's choice of access points beside a via stack was not changed. |
+| Top on the current RTL | The top's layout of run 049 (RTL of `7143413`, slice of run 049) read setup -57.3 ps after detailed routing, on `promo_ready`'s path into the event queue, and its first ECO round's setup repair ended at -56.5 ps (RSZ-0062). Its later ECO stages had not finished. | The last complete top layout (run 047) is on the RTL before `7143413`, so the top is not signed off |
+| Snapshot case in the bench | `snapshot_reset_race` passes on the RTL before `7143413` as well: the copy that the old RTL made just after `rst_n` took the just-cleared counters, so no port shows it. The mutants that make the start flag of the MBIST sequencer or the counters true after the first edge out of reset are equivalent, since the acknowledge follows the request at the same edge. | The test stays as a check of the handshake and of the snapshots' reset |
 | Fairness check in the bench | The check that waiting slices are served in turn is armed only in the burst run's two phases, where the bench knows what the top holds, and it assumes the top holds six responses and three events a slice | Under random traffic the ports do not show when an item reaches the top |
-| Level settings outside the stamps | The router's threads, the ECO rounds, the ECO reroute and the hold margins of each level (`Makefile`: `LEVEL_router_threads`, `LEVEL_eco_rounds`, `LEVEL_eco_reroute`, `LEVEL_grt_hold_margin`, `LEVEL_post_route_hold_margin`) reach the scripts through the environment, and a stage reruns only when the content of a script, the constraints or the views it reads changes | A change of one of these settings needs the stages that read it removed by hand; a stamp of them would rerun every built stage at its first build |
-| Dates set by hand | The slice's stamps of `flow/global_route.tcl`, `flow/eco.tcl` and `flow/hold_fix.tcl` were dated back after changes that leave the slice's commands as they were (the top's hold repair on its global routes and the top's hold margin), and its global-route database after a rebuild that gave the same DEF (runs/035). When the database stamps came in, each was written once from its database's checksum and given that database's date (runs/040). | A build from a clean checkout runs the slice as run 035 did. Since the database stamps, a stage that writes the same database again stops the chain without any date being set by hand. Once more in run 041: both levels' clock-tree databases and stamps were restored after a tried, uncommitted script change, and the `flow/eco.tcl` stamps set to a comment-only change, with their old dates (runs/041). |
-| Stamps passed over with `make -o` | At the revised outline, `flow/place.tcl`, `flow/cts.tcl` and `flow/global_route.tcl` gained steps for the top after the slice had run those stages (the far-clock-pin step of `flow/cts.tcl` also runs at the slice: in run 048 it buffered one clock-gate pin 50.1 um from its driver, and the slice's clock tree and every stage after it differ from run 043's), and `flow/eco.tcl`, `flow/reroute.tcl` and `flow/hold_fix.tcl` changed after the slice's ECO rounds and hold fix had run. The slice's later `make` calls were given `-o` on its stamps of those six scripts (runs 043 and 046), so its ECO rounds, hold fix and first slew repair are run 043's, routed with the tree's clock rules still on. The top's stamp of `flow/reroute.tcl` was passed over once, for a procedure that its ECO round does not call (run 047). | A build from a clean checkout runs both levels with the committed scripts; run 048 shows that its slice differs from the clock tree on and stops at the hold fix |
+| Level settings outside the stamps | The router's threads, the ECO rounds, the ECO reroute and the hold margins of each level (`Makefile`: `LEVEL_router_threads`, `LEVEL_eco_rounds`, `LEVEL_eco_reroute`, `LEVEL_grt_hold_margin`, `LEVEL_post_route_hold_margin`, `LEVEL_hold_fix_margin`) reach the scripts through the environment, and a stage reruns only when the content of a script, the constraints or the views it reads changes | A change of one of these settings needs the stages that read it removed by hand; a stamp of them would rerun every built stage at its first build |
+| Dates set by hand | The slice's stamps of `flow/global_route.tcl`, `flow/eco.tcl` and `flow/hold_fix.tcl` were dated back after changes that left the slice's commands as they were (runs 035, 040, 041). | This concerns the layouts of runs 035 to 047 only. The slice of run 049 was built from an empty folder. |
+| Stamps passed over with `make -o` | The slice's later `make` calls in runs 043 and 046 were given `-o` on its stamps of `flow/place.tcl`, `flow/cts.tcl`, `flow/global_route.tcl`, `flow/eco.tcl`, `flow/reroute.tcl` and `flow/hold_fix.tcl`, and the top's stamp of `flow/reroute.tcl` once in run 047. The far-clock-pin step of `flow/cts.tcl` also runs at the slice, where it buffered one clock-gate pin, so the slice's clock tree and every stage after it differ from run 043's. | The top layout of run 047 rests on such a slice. The slice of run 049 was built from an empty folder with the committed scripts and signed off. |
 
 ## RTL freeze
 
