@@ -165,9 +165,12 @@ Run 048 read -25.3 ps after detailed routing on the old RTL. The worst
 paths end at ``u_event_queue.event_data[*]_reg``: ``promo_ready`` reaches
 the event queue through its port buffer and a wire with 107.9 ps of delay
 (325.6 ps of slew at the far pin), and the queue's load enable then drives
-110 registers from one ``BUFx24`` over 90 ps of wire. The top's ECO round
-found 87 cells to change and its setup repair ended at -56.5 ps
-(RSZ-0062).
+110 registers from one ``BUFx24`` over 90 ps of wire. The port's net
+(``net1934``) does not cross the west slice in the M6 band beside its pin
+(255.5 to 276.1 um): its guides run 44 um down on M3 in the strip, cross
+on M6 at 212.6 um in the band below, and come back up 30 um on M5 in the
+spine to the event queue at 134.8, 242.7 um. The top's ECO round found 87
+cells to change and its setup repair ended at -56.5 ps (RSZ-0062).
 
 Machine memory
 --------------
