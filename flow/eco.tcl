@@ -144,17 +144,18 @@ take_wires_off $rerouted
 puts "[llength $changed] cells changed, [dict size $nearby] of $cell_count cells near them, [llength $rerouted] nets rerouted: $scope"
 global_route -congestion_iterations 100 -congestion_report_file $reports/${target}_congestion.rpt
 
-# Route, and where the router still finds a pin without an access point,
-# take that pin's net off too and route again. A failed attempt leaves its
+# Route, and where the router still finds a pin without an access point or
+# a broken net, take that net off too and route again. A failed attempt leaves its
 # unfinished wires, which the next attempt keeps: the slice's second attempt
 # then stalled at 1,077 violations from the fifth iteration on. So after a
 # whole reroute that fails, or a partial one that ends with violations,
 # every signal wire comes off.
-set log_file $build_dir/logs/$target.log
 set drc_report $reports/${target}_drc.rpt
 keep_rule_wires
 for {set attempt 1} {1} {incr attempt} {
-  set failed [catch {detailed_route -output_drc $drc_report -droute_end_iter [end_iteration $whole] -verbose 1} message]
+  set output_file $reports/${target}_route_$attempt.log
+  set failed [catch {tee -file $output_file [list detailed_route -output_drc $drc_report \
+                                               -droute_end_iter [end_iteration $whole] -verbose 1]} message]
   set violations [expr {[file exists $drc_report] && [file size $drc_report] > 0}]
   if {!$failed && !$violations} break
   if {$attempt >= 3} {
@@ -168,17 +169,16 @@ for {set attempt 1} {1} {incr attempt} {
     puts "attempt $attempt: every signal wire taken off"
     continue
   }
-  flush stdout
-  after 2000
-  set channel [open $log_file]
+  set channel [open $output_file]
   set output [read $channel]
   close $channel
-  if {![regexp {DRT-1231\] Pin \S+ does not have access point} $output]} {
+  set nets [nets_of_failed_routes $output]
+  if {![llength $nets]} {
     error $message
   }
-  set nets [nets_of_pins_without_access $output]
   take_wires_off $nets
-  puts "attempt $attempt: [llength $nets] nets of pins without access taken off"
+  global_route -congestion_iterations 100 -congestion_report_file $reports/${target}_congestion.rpt
+  puts "attempt $attempt: [llength $nets] nets of pins without access or of broken routes taken off"
 }
 
 # Check the whole design after a partial reroute, and route again at any

@@ -188,11 +188,24 @@ proc end_iteration {whole} {
   return [expr {$whole ? 64 : 20}]
 }
 
-# The nets of the pins that the detailed router names in DRT-1231 (a pin
-# without an access point), from its output
-proc nets_of_pins_without_access {output} {
+# The nets to route again after the detailed router stopped, from its
+# output: the nets of the pins that it names in DRT-1231 (a pin without an
+# access point), and the nets that its connectivity check before DRT-0206
+# names. The top's ECO round of run 049 stopped there on two port-crossing
+# nets whose kept wires it had left with a piece not joined to the rest.
+proc nets_of_failed_routes {output} {
   set block [ord::get_db_block]
   set nets [dict create]
+  foreach {-> name} [regexp -all -inline {checkConnectivity break, net (\S+)} $output] {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+      set net [$block findNet [string map {\\ ""} $name]]
+    }
+    if {$net eq "NULL"} {
+      error "no net $name, which the router's connectivity check names"
+    }
+    dict set nets [$net getName] $net
+  }
   foreach {-> pin} [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $output] {
     set pin [string map {\\ ""} $pin]
     set split [string last / $pin]
@@ -358,8 +371,8 @@ proc whole_design_violations {drc_report output_file} {
 }
 
 # Route detail on the kept wires. Where the router stops on a pin without an
-# access point, which it did on untouched flops beside new buffers, that
-# pin's net comes off too and the router runs again. Where it ends with
+# access point, which it did on untouched flops beside new buffers, or on a
+# broken net, that net comes off too and the router runs again. Where it ends with
 # violations, the nets at them come off (nets_at_violations, within a
 # micron more in each attempt) and the router runs again. A route that was
 # not whole ends with the whole-design check. Any other failure, or
@@ -398,7 +411,7 @@ proc route_with_access_retries {drc_report output_file attempts {whole 1}} {
       puts "attempt $attempt: $violations violations left, [llength $nets] nets at them taken off"
       continue
     }
-    set nets [nets_of_pins_without_access $output]
+    set nets [nets_of_failed_routes $output]
     if {![llength $nets] || $attempt >= $attempts} {
       error "detailed routing failed in attempt $attempt: $message"
     }
