@@ -154,6 +154,7 @@ set drc_report $reports/${target}_drc.rpt
 keep_rule_wires
 for {set attempt 1} {1} {incr attempt} {
   set output_file $reports/${target}_route_$attempt.log
+  set log_start [stage_log_size]
   set failed [catch {tee -file $output_file [list detailed_route -output_drc $drc_report \
                                                -droute_end_iter [end_iteration $whole] -verbose 1]} message]
   set violations [expr {[file exists $drc_report] && [file size $drc_report] > 0}]
@@ -172,7 +173,7 @@ for {set attempt 1} {1} {incr attempt} {
   set channel [open $output_file]
   set output [read $channel]
   close $channel
-  set nets [nets_of_failed_routes $output]
+  set nets [nets_of_failed_routes "$output\n[stage_log_since $log_start]"]
   if {![llength $nets]} {
     error $message
   }

@@ -188,6 +188,32 @@ proc end_iteration {whole} {
   return [expr {$whole ? 64 : 20}]
 }
 
+# The size of the stage's log, which make writes from the stage's output,
+# and the text written to it since a given size. The router prints its
+# connectivity check's findings to the output but not through its logger,
+# so tee does not catch them.
+proc stage_log_size {} {
+  global build_dir target
+  flush stdout
+  set log_file $build_dir/logs/$target.log
+  return [expr {[file exists $log_file] ? [file size $log_file] : 0}]
+}
+
+proc stage_log_since {offset} {
+  global build_dir target
+  flush stdout
+  after 2000
+  set log_file $build_dir/logs/$target.log
+  if {![file exists $log_file]} {
+    return ""
+  }
+  set channel [open $log_file]
+  seek $channel $offset
+  set text [read $channel]
+  close $channel
+  return $text
+}
+
 # The nets to route again after the detailed router stopped, from its
 # output: the nets of the pins that it names in DRT-1231 (a pin without an
 # access point), and the nets that its connectivity check before DRT-0206
@@ -381,6 +407,7 @@ proc route_with_access_retries {drc_report output_file attempts {whole 1}} {
   keep_rule_wires
   for {set attempt 1} {1} {incr attempt} {
     file delete -force $drc_report
+    set log_start [stage_log_size]
     set failed [catch {tee -file $output_file [list detailed_route -output_drc $drc_report \
                                                  -droute_end_iter [end_iteration $whole] -verbose 1]} message]
     set channel [open $output_file]
@@ -411,7 +438,7 @@ proc route_with_access_retries {drc_report output_file attempts {whole 1}} {
       puts "attempt $attempt: $violations violations left, [llength $nets] nets at them taken off"
       continue
     }
-    set nets [nets_of_failed_routes $output]
+    set nets [nets_of_failed_routes "$output\n[stage_log_since $log_start]"]
     if {![llength $nets] || $attempt >= $attempts} {
       error "detailed routing failed in attempt $attempt: $message"
     }
