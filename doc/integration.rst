@@ -482,7 +482,7 @@ Open items
 The design is not yet signed off. The slice is signed off from an empty
 build folder (run 049). The top's complete layout (run 047) is on the RTL
 before commit ``7143413`` and on an earlier slice, and its layout on the
-current RTL had not finished its ECO stages in run 049. The README gives
+current RTL stopped in its first ECO round in run 049. The README gives
 the status of both levels from the latest sign-off runs, and
 ``signoff/pending`` lists every item that stays open with its figure and
 run.

@@ -172,6 +172,49 @@ on M6 at 212.6 um in the band below, and come back up 30 um on M5 in the
 spine to the event queue at 134.8, 242.7 um. The top's ECO round found 87
 cells to change and its setup repair ended at -56.5 ps (RSZ-0062).
 
+The top's first ECO round
+-------------------------
+
+The round (``make top-final``, commit ``d3df45b``) changed 87 cells and
+routed 1,289 nets again around them. Its detailed routing stopped twice:
+
+::
+
+  attempt 1: 1,506, 73, then DRT-1231 on u_counters.snapshot[161]_reg/D, its net taken off
+  attempt 2: 1,568, 135, 129, then
+    Error: checkConnectivity break, net net14745   (driver wire14857, a west port buffer)
+    Error: checkConnectivity break, net net14747
+    [ERROR DRT-0206] checkConnectivity error.
+  attempt 2: 1 nets of pins without access taken off   (attempt 1's net again)
+
+Both broken nets cross the west slice from a port buffer in the strip, and
+each had a piece of M2 wire at 348.4 um not joined to the rest. The
+round's retry read the whole stage log, found attempt 1's DRT-1231 there
+again and took off the same net, so attempt 3 stopped in the same way, and
+the stage was stopped by hand.
+
+Commit ``6f9a3ac`` takes off the nets that the router's connectivity check
+names, and reads only the attempt's own output, and routes the taken-off
+nets globally again. Run as the same stage on the same database, it
+stopped with DRT-0206 and no net to take off: the router prints the check's
+findings to its output but not through its logger, so the attempt's file
+written by ``tee`` lacks them. Commit ``96f55d7`` reads them from the
+stage's log. Run as the same stage once more:
+
+::
+
+  attempt 1: 1,506, 73, DRT-1231, 1 net taken off
+  attempt 2: 1,568, 135, 129, DRT-0206, 2 nets of broken routes taken off (net14745, net14747)
+  attempt 3: 82, 65, ... 65 (20 iterations)
+  Error: eco.tcl, 183 detailed routing failed or left violations in 3 attempts
+
+The broken nets routed, and the round then stood at 65 violations: 29
+cut-spacing-table violations, 25 of them on V6, 12 shorts, 9 end-of-line
+keep-outs, 6 metal spacings, 5 minimum areas and 3 rechecks. The round's
+fallback to a whole reroute comes only within its three attempts, so the
+stage stopped. Why the reroute leaves cut spacing violations on V6, at
+the M6 and M7 crossings, was not read further in this run.
+
 Machine memory
 --------------
 
@@ -187,6 +230,11 @@ What was not run
 ----------------
 
 ``make signoff`` as one command was not run: the slice's sign-off ran
-with ``make signoff-slice``, and the top's ECO stages had not finished
-when this record was written. The slice's own checks that need the top
-(flat timing, summed drop) did not run on this layout.
+with ``make signoff-slice``, and the top stopped in its first ECO round.
+The top's later ECO stages, its final database, its sign-off and every
+own check of the top did not run, nor did the slice's own checks that need
+the top (flat timing, summed drop) or the hand-off. The slice's layout of
+this run was made at ``d3df45b``. Commits ``6f9a3ac`` and ``96f55d7``
+change the retry of a stopped route, which none of the slice's stages
+reached, but their stamps run the slice's ECO stages again at the next
+``make``; that rerun was not made.

@@ -22,7 +22,7 @@ before commit `7143413`, which changed the span tracker and the MBIST and
 snapshot starts (see RTL freeze), and on a slice built with `make -o`. The
 top on the current RTL and on run 049's slice routed clean, with setup at
 -57.3 ps after detailed routing, on `promo_ready`'s path into the event
-queue's 110 data registers. Its ECO stages had not finished in run 049.
+queue's 110 data registers. Its first ECO round stopped at 65 routing violations in run 049, and its later stages did not run.
 The hand-off views' Liberty files also lack the derates inside each level.
 `signoff/pending` lists what stays open.
 
@@ -88,7 +88,7 @@ the code, or by the duplicate finder, and are not fixed.
 | ECO repair on placement estimates | The top's ECO round placed `wire18670`, a BUFx24 driving 123 loads (107.7 fF), which reached 515 ps of slew on its extracted wires; the slew repair split it and the threshold-voltage stage recovered the setup (run 047). The slew repair's halfway buffers on port crossings fall over a slice and are legalized up to 58.2 um away. | The final database passes, but the repair of such nets depends on the later stages |
 | Hand-off timing views | The Liberty views leave out the 5% derates inside the level: at SS the slice's model reads setup up to 21.8 ps and hold up to 28.9 ps better than the slice's own timing, and its outputs' early arrival up to 120.2 ps late, so hold at a receiving register reads too good; the top's model reads setup up to 60.7 ps better at its input ports and early arrival up to 51.3 ps late (runs 046, 047 and 048, `make static-views`) | `write_timing_model` sets the constraints' derating factors aside while it builds a model, and writes one late arc an output; the top is also timed flat over the slices' netlists by the own check, which passes |
 | Hold fix beside the supply via stacks | In run 049 the slice's hold fix at a 15 ps margin put 27 buffers beside scan inputs and macro data pins, and its reroute stood at 21 violations against the M3 and M4 pads of the via stacks from the M2 rails to the M5 straps, at the places of run 048. Taking off the nets at the violations, the short nets beside them and 69 clock nets across them (7 with their tree rule put back) did not move them. | The hold fix now buffers only the pins under 10 ps (one pin in run 049), and its reroute ends clean; a hold fix that needs many buffers in those places may stand again. The router's choice of access points beside a via stack was not changed. |
-| Top on the current RTL | The top's layout of run 049 (RTL of `7143413`, slice of run 049) read setup -57.3 ps after detailed routing, on `promo_ready`'s path into the event queue, and its first ECO round's setup repair ended at -56.5 ps (RSZ-0062). Its later ECO stages had not finished. | The last complete top layout (run 047) is on the RTL before `7143413`, so the top is not signed off |
+| Top on the current RTL | The top's layout of run 049 (RTL of `7143413`, slice of run 049) read setup -57.3 ps after detailed routing, on `promo_ready`'s path into the event queue, whose net crosses the west slice in the M6 band 48 um below its pin. Its first ECO round's setup repair ended at -56.5 ps (RSZ-0062), and its reroute stopped with DRT-0206 on two port-crossing nets. With the retry of commits `6f9a3ac` and `96f55d7` those nets routed, and the round stood at 65 violations, 25 of them cut spacing on V6. Its later ECO stages did not run. | The last complete top layout (run 047) is on the RTL before `7143413`, so the top is not signed off |
 | Snapshot case in the bench | `snapshot_reset_race` passes on the RTL before `7143413` as well: the copy that the old RTL made just after `rst_n` took the just-cleared counters, so no port shows it. The mutants that make the start flag of the MBIST sequencer or the counters true after the first edge out of reset are equivalent, since the acknowledge follows the request at the same edge. | The test stays as a check of the handshake and of the snapshots' reset |
 | Fairness check in the bench | The check that waiting slices are served in turn is armed only in the burst run's two phases, where the bench knows what the top holds, and it assumes the top holds six responses and three events a slice | Under random traffic the ports do not show when an item reaches the top |
 | Level settings outside the stamps | The router's threads, the ECO rounds, the ECO reroute and the hold margins of each level (`Makefile`: `LEVEL_router_threads`, `LEVEL_eco_rounds`, `LEVEL_eco_reroute`, `LEVEL_grt_hold_margin`, `LEVEL_post_route_hold_margin`, `LEVEL_hold_fix_margin`) reach the scripts through the environment, and a stage reruns only when the content of a script, the constraints or the views it reads changes | A change of one of these settings needs the stages that read it removed by hand; a stamp of them would rerun every built stage at its first build |
