@@ -121,17 +121,13 @@ $$($(1)_build)/5_2_route.odb: $$($(1)_stamps)/db/5_1_grt.odb.md5 $$($(1)_stamps)
 	@$$(call run_logged,$$($(1)_env) $$(call router,$$($(1)_router_threads)) flow/detail_route.tcl,$$($(1)_build)/logs/5_2_route.log)
 
 # The ECO in rounds, each on the last one's extracted wires: LEVEL_eco_rounds
-# is 1 or 2. A stage that passes its database on unchanged copies it with
-# the source's date, so each ECO stage's target is touched once written,
-# or make would run it again at every call.
+# is 1 or 2
 $$($(1)_build)/5_3_eco_1.odb: $$($(1)_stamps)/db/5_2_route.odb.md5 $$($(1)_stamps)/flow/eco.tcl.md5 $$($(1)_stamps)/flow/reroute.tcl.md5 $$($(1)_stamps)/flow/eco_common.tcl.md5 $$($(1)_routing) $$($(1)_route_check) $$($(1)_common) $$($(1)_constraints)
 	@$$(call run_logged,$$($(1)_env) ECO_SOURCE=5_2_route ECO_TARGET=5_3_eco_1 $$(call router,$$($(1)_router_threads)) flow/eco.tcl,$$($(1)_build)/logs/5_3_eco_1.log)
-	@touch $$@
 
 $$($(1)_build)/5_3_eco.odb: $$($(1)_stamps)/db/5_3_eco_1.odb.md5 $$($(1)_stamps)/flow/eco.tcl.md5 $$($(1)_stamps)/flow/reroute.tcl.md5 $$($(1)_stamps)/flow/eco_common.tcl.md5 $$($(1)_routing) $$($(1)_route_check) $$($(1)_common) $$($(1)_constraints)
 ifeq ($$($(1)_eco_rounds),2)
 	@$$(call run_logged,$$($(1)_env) ECO_SOURCE=5_3_eco_1 ECO_TARGET=5_3_eco $$(call router,$$($(1)_router_threads)) flow/eco.tcl,$$($(1)_build)/logs/5_3_eco.log)
-	@touch $$@
 else
 	cp $$($(1)_build)/parasitics/5_3_eco_1.spef $$($(1)_build)/parasitics/5_3_eco.spef
 	cp $$($(1)_build)/5_3_eco_1.odb $$@
@@ -146,17 +142,14 @@ $$($(1)_build)/5_4_hold.odb: $$($(1)_stamps)/db/5_3_eco.odb.md5 $$($(1)_sizing) 
 ifeq ($$($(1)_extracted_sizing),1)
 	@$$(call run_logged,$$($(1)_env) ECO_SOURCE=5_3_eco ECO_TARGET=5_4_size $$(OPENROAD) flow/size_fix.tcl,$$($(1)_build)/logs/5_4_size.log)
 	@$$(call run_logged,$$($(1)_env) ECO_SOURCE=5_4_size ECO_TARGET=5_4_hold $$(call router,$$($(1)_router_threads)) flow/hold_fix.tcl,$$($(1)_build)/logs/5_4_hold.log)
-	@touch $$@
 else
 	@$$(call run_logged,$$($(1)_env) ECO_SOURCE=5_3_eco ECO_TARGET=5_4_hold $$(call router,$$($(1)_router_threads)) flow/hold_fix.tcl,$$($(1)_build)/logs/5_4_hold.log)
-	@touch $$@
 endif
 
 # Slew repair on the hold fix's extracted wires, with only the changed
 # cells' nets routed again
 $$($(1)_build)/5_5_slew.odb: $$($(1)_stamps)/db/5_4_hold.odb.md5 $$($(1)_stamps)/flow/slew_fix.tcl.md5 $$($(1)_stamps)/flow/reroute.tcl.md5 $$($(1)_stamps)/flow/eco_common.tcl.md5 $$($(1)_routing) $$($(1)_route_check) $$($(1)_common) $$($(1)_constraints)
 	@$$(call run_logged,$$($(1)_env) ECO_SOURCE=5_4_hold ECO_TARGET=5_5_slew $$(call router,$$($(1)_router_threads)) flow/slew_fix.tcl,$$($(1)_build)/logs/5_5_slew.log)
-	@touch $$@
 
 # A second slew repair on the first one's extracted wires, for a level that
 # sets LEVEL_slew_rounds = 2. The first round's reroute can leave a net that
@@ -166,13 +159,11 @@ $$($(1)_build)/5_5_slew.odb: $$($(1)_stamps)/db/5_4_hold.odb.md5 $$($(1)_stamps)
 $(1)_slew_source := $$(if $$(filter 2,$$($(1)_slew_rounds)),5_5_slew_2,5_5_slew)
 $$($(1)_build)/5_5_slew_2.odb: $$($(1)_stamps)/db/5_5_slew.odb.md5 $$($(1)_stamps)/flow/slew_fix.tcl.md5 $$($(1)_stamps)/flow/reroute.tcl.md5 $$($(1)_stamps)/flow/eco_common.tcl.md5 $$($(1)_routing) $$($(1)_route_check) $$($(1)_common) $$($(1)_constraints)
 	@$$(call run_logged,$$($(1)_env) ECO_SOURCE=5_5_slew ECO_TARGET=5_5_slew_2 $$(call router,$$($(1)_router_threads)) flow/slew_fix.tcl,$$($(1)_build)/logs/5_5_slew_2.log)
-	@touch $$@
 
 # Threshold-voltage swaps for setup and hold on the slew repair's extracted
 # wires, which they leave in place, for a level that sets LEVEL_vt_swap = 1
 $$($(1)_build)/5_6_vt.odb: $$($(1)_stamps)/db/$$($(1)_slew_source).odb.md5 $$($(1)_stamps)/flow/vt_fix.tcl.md5 $$($(1)_stamps)/flow/eco_common.tcl.md5 $$($(1)_routing) $$($(1)_common) $$($(1)_constraints)
 	@$$(call run_logged,$$($(1)_env) ECO_SOURCE=$$($(1)_slew_source) ECO_TARGET=5_6_vt $$(OPENROAD) flow/vt_fix.tcl,$$($(1)_build)/logs/5_6_vt.log)
-	@touch $$@
 
 $(1)_final_source := $$(if $$(filter 1,$$($(1)_vt_swap)),5_6_vt,$$($(1)_slew_source))
 $$($(1)_build)/6_final.odb: $$($(1)_stamps)/db/$$($(1)_final_source).odb.md5 $$($(1)_stamps)/flow/final.tcl.md5 $$($(1)_route_check) $$($(1)_common) $$($(1)_constraints)

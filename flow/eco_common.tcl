@@ -15,10 +15,13 @@ proc open_eco_stage {} {
   report_stage ${target}_before
 }
 
-# Pass the source database and its parasitics on as the target
+# Pass the source database and its parasitics on as the target. The copy
+# gets the present date, since file copy keeps the source's and make would
+# then run the stage again at every call.
 proc write_unchanged {} {
   global build_dir source_db source_spef target
   file copy -force $source_db $build_dir/$target.odb
+  file mtime $build_dir/$target.odb [clock seconds]
   file copy -force $source_spef $build_dir/parasitics/$target.spef
   stage_log "$target written unchanged"
 }
