@@ -188,6 +188,20 @@ proc end_iteration {whole} {
   return [expr {$whole ? 64 : 20}]
 }
 
+# The net that the router names, with or without the escapes of its
+# bus brackets, or an error naming the source of the name
+proc router_net {name source} {
+  set block [ord::get_db_block]
+  set net [$block findNet $name]
+  if {$net eq "NULL"} {
+    set net [$block findNet [string map {\\ ""} $name]]
+  }
+  if {$net eq "NULL"} {
+    error "no net $name, which $source names"
+  }
+  return $net
+}
+
 # The size of the stage's log, which make writes from the stage's output,
 # and the text written to it since a given size. The router prints its
 # connectivity check's findings to the output but not through its logger,
@@ -223,13 +237,7 @@ proc nets_of_failed_routes {output} {
   set block [ord::get_db_block]
   set nets [dict create]
   foreach {-> name} [regexp -all -inline {checkConnectivity break, net (\S+)} $output] {
-    set net [$block findNet $name]
-    if {$net eq "NULL"} {
-      set net [$block findNet [string map {\\ ""} $name]]
-    }
-    if {$net eq "NULL"} {
-      error "no net $name, which the router's connectivity check names"
-    }
+    set net [router_net $name "the router's connectivity check"]
     dict set nets [$net getName] $net
   }
   foreach {-> pin} [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $output] {
@@ -268,7 +276,6 @@ proc last_violation_count {output} {
 # The violations in a report of the detailed router or of its checker, each
 # as its box in database units and the non-supply nets that it names
 proc violations_in {drc_report} {
-  set block [ord::get_db_block]
   set units [[ord::get_db_tech] getDbUnitsPerMicron]
   set channel [open $drc_report]
   set text [read $channel]
@@ -278,13 +285,7 @@ proc violations_in {drc_report} {
       {srcs:([^\n]*)\n\s*bbox = \(([-\d.]+), ([-\d.]+)\) - \(([-\d.]+), ([-\d.]+)\)} $text] {
     set nets {}
     foreach {-> name} [regexp -all -inline {net:(\S+)} $sources] {
-      set net [$block findNet $name]
-      if {$net eq "NULL"} {
-        set net [$block findNet [string map {\\ ""} $name]]
-      }
-      if {$net eq "NULL"} {
-        error "no net $name, which $drc_report names"
-      }
+      set net [router_net $name $drc_report]
       if {![$net isSpecial]} {
         lappend nets $net
       }
