@@ -145,13 +145,19 @@ puts "[llength $changed] cells changed, [dict size $nearby] of $cell_count cells
 global_route -congestion_iterations 100 -congestion_report_file $reports/${target}_congestion.rpt
 
 # Route, and where the router still finds a pin without an access point or
-# a broken net, take that net off too and route again. A failed attempt leaves its
-# unfinished wires, which the next attempt keeps: the slice's second attempt
-# then stalled at 1,077 violations from the fifth iteration on. So after a
-# whole reroute that fails, or a partial one that ends with violations,
-# every signal wire comes off.
+# a broken net, take that net off too and route again. A failed attempt
+# stops in the middle of an iteration and leaves unfinished wires. Kept,
+# they held the top's third attempt of run 049 at 65 violations (29 of them
+# cut spacing, 25 on V6) through its 20 iterations, so the nets that the
+# failed attempt was routing come off again with the ones that the router
+# names. A whole reroute that fails, and a partial one that ends with
+# violations, take every signal wire off: after a failed attempt the
+# slice's kept wires stalled at 1,077 violations from the fifth iteration
+# on. A partial reroute may fail up to three times before it gives way to
+# the whole reroute, which has three attempts of its own.
 set drc_report $reports/${target}_drc.rpt
 keep_rule_wires
+set failures 0
 for {set attempt 1} {1} {incr attempt} {
   set output_file $reports/${target}_route_$attempt.log
   set log_start [stage_log_size]
@@ -159,11 +165,18 @@ for {set attempt 1} {1} {incr attempt} {
                                                -droute_end_iter [end_iteration $whole] -verbose 1]} message]
   set violations [expr {[file exists $drc_report] && [file size $drc_report] > 0}]
   if {!$failed && !$violations} break
-  if {$attempt >= 3} {
-    error "detailed routing failed or left violations in $attempt attempts"
+  if {$failed} {
+    incr failures
+  }
+  if {$whole && !$failed} {
+    error "the whole reroute left violations in attempt $attempt"
+  }
+  if {$failures >= 3} {
+    error "detailed routing failed in $failures attempts"
   }
   if {$whole || !$failed} {
     set whole 1
+    set failures 0
     set rerouted [whole_reroute_nets $changed]
     take_wires_off $rerouted
     global_route -congestion_iterations 100 -congestion_report_file $reports/${target}_congestion.rpt
@@ -177,9 +190,10 @@ for {set attempt 1} {1} {incr attempt} {
   if {![llength $nets]} {
     error $message
   }
-  take_wires_off $nets
+  set rerouted [lsort -unique [concat $rerouted $nets]]
+  take_wires_off $rerouted
   global_route -congestion_iterations 100 -congestion_report_file $reports/${target}_congestion.rpt
-  puts "attempt $attempt: [llength $nets] nets of pins without access or of broken routes taken off"
+  puts "attempt $attempt: [llength $nets] nets of pins without access or of broken routes taken off, with the [llength $rerouted] nets of the attempt"
 }
 
 # Check the whole design after a partial reroute, and route again at any
