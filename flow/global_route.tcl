@@ -12,23 +12,37 @@ estimate_parasitics -placement
 repair_timing -hold -hold_margin 5 -max_buffer_percent 40
 detailed_placement
 
+# At the top, route with the wires' resistance in the cost. The west
+# buses cross the slices on M6 from the port strip, and without it the
+# router sent 279 of the 511 crossings more than 40 um out of their way,
+# on M3 along the strip and M5 in the spine: promo_ready's crossing took
+# 107.9 ps of wire after detailed routing (run 049). In run 050's trial on
+# run 049's clock tree database, the crossings' mean excess over their
+# half perimeter fell from 44.3 to 38.6 um, and setup on the global routes
+# before repair from -71.2 ps (TNS -2,623.6 ps) to -13.2 ps (TNS -45.9 ps).
+# Every global routing call takes the flag, since each call sets the mode.
+set grt_args {}
+if {[llength [blocks]]} {
+  lappend grt_args -resistance_aware
+}
+
 # Route globally, then repair on the routed estimates
 pin_access
-global_route -congestion_iterations 100 -congestion_report_file $reports/5_1_congestion.rpt -verbose
+global_route {*}$grt_args -congestion_iterations 100 -congestion_report_file $reports/5_1_congestion.rpt -verbose
 estimate_parasitics -global_routing
 repair_design
-global_route -start_incremental
+global_route {*}$grt_args -start_incremental
 detailed_placement
-global_route -end_incremental -congestion_report_file $reports/5_1_congestion_repair.rpt
+global_route {*}$grt_args -end_incremental -congestion_report_file $reports/5_1_congestion_repair.rpt
 
 # Repair setup only. Hold repair on global-route parasitics places about
 # one buffer in ten seconds here, so hold waits for the extracted wires of
 # the ECO stage.
 estimate_parasitics -global_routing
 repair_timing -setup -skip_last_gasp -repair_tns 100
-global_route -start_incremental
+global_route {*}$grt_args -start_incremental
 detailed_placement
-global_route -end_incremental -congestion_report_file $reports/5_1_congestion_timing.rpt
+global_route {*}$grt_args -end_incremental -congestion_report_file $reports/5_1_congestion_timing.rpt
 
 # Where the level asks for it (GRT_HOLD_MARGIN, in ps), repair hold on the
 # global routes before detailed routing. At the top, hold repaired on
@@ -43,7 +57,7 @@ global_route -end_incremental -congestion_report_file $reports/5_1_congestion_ti
 # when started after), and routes them with the rest.
 if {[info exists ::env(GRT_HOLD_MARGIN)] && $::env(GRT_HOLD_MARGIN) ne ""} {
   estimate_parasitics -global_routing
-  global_route -start_incremental
+  global_route {*}$grt_args -start_incremental
   est::set_parasitics_src placement
   repair_timing -hold -hold_margin $::env(GRT_HOLD_MARGIN) -max_buffer_percent $hold_buffer_percent
 
@@ -77,7 +91,7 @@ if {[info exists ::env(GRT_HOLD_MARGIN)] && $::env(GRT_HOLD_MARGIN) ne ""} {
     stage_log "hold buffers moved from west of the spine to the cells they feed: $moved"
   }
   detailed_placement
-  global_route -end_incremental -congestion_report_file $reports/5_1_congestion_hold.rpt
+  global_route {*}$grt_args -end_incremental -congestion_report_file $reports/5_1_congestion_hold.rpt
   est::set_parasitics_src global_routing
 }
 
