@@ -175,8 +175,10 @@ for {set attempt 1} {1} {incr attempt} {
     error "detailed routing failed in $failures attempts"
   }
   if {$whole || !$failed} {
+    if {!$whole} {
+      set failures 0
+    }
     set whole 1
-    set failures 0
     set rerouted [whole_reroute_nets $changed]
     take_wires_off $rerouted
     global_route -congestion_iterations 100 -congestion_report_file $reports/${target}_congestion.rpt
