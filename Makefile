@@ -136,11 +136,13 @@ endif
 # Delay buffers at the load pins that the ECO rounds left under the hold
 # margin, then every signal net routed again. A level that sets
 # LEVEL_extracted_sizing = 1 first swaps cells up for slew and setup on the
-# ECO's extracted wires (5_4_size), and the hold fix routes their nets.
+# ECO's extracted wires and routes the nets around them (5_4_size), on the
+# router's threads: on four, its reroute of 33 nets at the top took 17 min
+# for the router's first pass and 15 for its second (run 050).
 $(1)_sizing := $$(if $$(filter 1,$$($(1)_extracted_sizing)),$$($(1)_stamps)/flow/size_fix.tcl.md5)
 $$($(1)_build)/5_4_hold.odb: $$($(1)_stamps)/db/5_3_eco.odb.md5 $$($(1)_sizing) $$($(1)_stamps)/flow/hold_fix.tcl.md5 $$($(1)_stamps)/flow/reroute.tcl.md5 $$($(1)_stamps)/flow/eco_common.tcl.md5 $$($(1)_routing) $$($(1)_route_check) $$($(1)_common) $$($(1)_constraints)
 ifeq ($$($(1)_extracted_sizing),1)
-	@$$(call run_logged,$$($(1)_env) ECO_SOURCE=5_3_eco ECO_TARGET=5_4_size $$(OPENROAD) flow/size_fix.tcl,$$($(1)_build)/logs/5_4_size.log)
+	@$$(call run_logged,$$($(1)_env) ECO_SOURCE=5_3_eco ECO_TARGET=5_4_size $$(call router,$$($(1)_router_threads)) flow/size_fix.tcl,$$($(1)_build)/logs/5_4_size.log)
 	@$$(call run_logged,$$($(1)_env) ECO_SOURCE=5_4_size ECO_TARGET=5_4_hold $$(call router,$$($(1)_router_threads)) flow/hold_fix.tcl,$$($(1)_build)/logs/5_4_hold.log)
 else
 	@$$(call run_logged,$$($(1)_env) ECO_SOURCE=5_3_eco ECO_TARGET=5_4_hold $$(call router,$$($(1)_router_threads)) flow/hold_fix.tcl,$$($(1)_build)/logs/5_4_hold.log)
