@@ -9,20 +9,25 @@ base and an override mask. Four hardened slices (`l2p_slice`, three
 `fakeregfile_128x64` span trackers), in ASAP7 at 1.0 GHz at SS (0.63 V,
 100 C).
 
-![Routed top](runs/img/l2p_top_047.png)
+![Routed top](runs/img/l2p_top_050.png)
 
 The slice is signed off. A build from an empty folder took it from
-synthesis to SIGNOFF PASS with the committed files (run 049): setup
-+8.0 ps at SS, hold +12.7 ps at FF, drop 0.290%, DRC, LVS and routing
-clean, 111.996 x 167.130 um (18,718 um2, 53% utilized).
+synthesis to SIGNOFF PASS with the committed files (run 049), and run 050
+wrote the same databases again at the current scripts and passed
+`signoff` on them: setup +8.0 ps at SS, hold +12.7 ps at FF, drop 0.290%,
+DRC, LVS and routing clean, 111.996 x 167.130 um (18,718 um2, 53%
+utilized).
 
-The top is not signed off. Its last complete layout (run 047, setup
-+9.8 ps and hold +9.2 ps in `signoff`, SIGNOFF PASS) was made on the RTL
-before commit `7143413`, which changed the span tracker and the MBIST and
-snapshot starts (see RTL freeze), and on a slice built with `make -o`. The
-top on the current RTL and on run 049's slice routed clean, with setup at
--57.3 ps after detailed routing, on `promo_ready`'s path into the event
-queue's 110 data registers. Its first ECO round stopped at 65 routing violations in run 049, and its later stages did not run.
+The top is not signed off. Run 050 laid it out on the current RTL (commit
+`7143413`, see RTL freeze) and on the slice above, from global routing to
+the final database: setup +19.7 ps and hold +10.0 ps in the flow's timing,
+and `signoff`'s slack check passes in every mode and corner. `signoff`
+fails it on two items: 17 pins over the 320 ps slew limit, on port
+crossings of the west slices whose slew repair's halfway buffers were
+legalized beside the strip or the spine (up to 414.6 ps), and one net
+(`net5692`) that the ECO round's reroute left open, which the `lvs` and
+`parasitics` checks find. The last top SIGNOFF PASS (run 047) is on the RTL
+before `7143413`.
 The hand-off views' Liberty files also lack the derates inside each level.
 `signoff/pending` lists what stays open.
 
@@ -32,10 +37,15 @@ repaired on the global routes, two ECO rounds, a hold fix that buffers only
 the pins under 10 ps, and two slew repairs. Every reroute in an ECO stage
 keeps the wires of the nets it does not change, takes off the nets at any
 violation left and routes them again, and ends a partial reroute with the
-router run over the whole design. The top has a west port strip of 8 um
+router run over the whole design. A partial reroute that a failed attempt
+stopped routes that attempt's nets again with the ones the router names,
+and one left with violations gives way to a whole reroute. The top's
+global routing weighs the wires' resistance (`-resistance_aware`), which
+keeps the buses that cross the west slices on M6 nearer their pins
+(run 050). The top has a west port strip of 8 um
 with a `BUFx12f` beside every data input pin, clock pins that the tree
 builder left far from their driver hung on a near leaf of their branch,
-and M8 and M9 supply straps over the four slices (the picture, run 047).
+and M8 and M9 supply straps over the four slices (the picture, run 050).
 The slice of run 049 is in `runs/img/l2p_slice_049.png`.
 
 ## Targets
@@ -46,15 +56,15 @@ The slice of run 049 is in `runs/img/l2p_slice_049.png`.
 | Updates accepted, spread traffic | 100% | 100% | bench `workload` |
 | Lookup latency without contention | at most 10 cycles | 8 idle, 9 worst in the run | bench `latency` |
 | MBIST of all 16 macros in parallel | at most 3,500 cycles | 2,567 on the final netlists, clean and with a stuck bit in each macro type (own check); in the bench also with several bits failing at several rows of two SRAMs and two trackers | `make gatesim` (run 047), bench `mbist_fault` |
-| SLVT share of cells | at most 32% a level | slice 1.2% (run 049), top 2.8% (run 047) (own check) | runs/049, runs/047 |
-| Scan chains, longest within 2% of shortest | 2% | slice 1,511 to 1,512 (run 049); top 8,070 to 8,075 a whole chain (run 047); shift simulation through every chain passes on the final netlists (slice run 049, top run 047) | `make gatesim`, `make static-checks`, runs/049, runs/047 |
+| SLVT share of cells | at most 32% a level | slice 1.2% (run 049), top 3.0% (run 050) (own check) | runs/049, runs/050 |
+| Scan chains, longest within 2% of shortest | 2% | slice 1,511 to 1,512 (run 049); top 8,070 to 8,075 a whole chain (run 050); shift simulation through every chain passes on the final netlists (slice run 049, top run 047 on the RTL before `7143413`; run 050 in progress) | `make gatesim`, `make static-checks`, runs/049, runs/050 |
 | Slice size | about 25,000 cells; die 18,000 to 19,400 um2 (goal) | 26,189 cells synthesized; 111.996 x 167.130 um, 18,718 um2 | runs/049 |
 | Top size | about 35,000 cells (revised plan); die at most 105,000 um2 (goal) | 35,464 cells synthesized; 283.392 x 354.510 um, 100,465 um2 | runs/049 |
-| Static IR drop, own check | 2.5% top, 0.5% slice, at most 3% summed on each rail | slice 0.470% VDD, 0.403% VSS (run 049); top 2.000% VDD, 2.129% VSS, summed with run 046's slice 2.471% and 2.547% (run 047) | runs/049, runs/047 |
+| Static IR drop, own check | 2.5% top, 0.5% slice, at most 3% summed on each rail | slice 0.470% VDD, 0.403% VSS (run 049); top 1.857% VDD, 2.129% VSS, summed with the slice 2.327% and 2.531% (run 050) | runs/049, runs/050 |
 | Static IR drop, sign-off | 2.5% top, 0.5% slice | slice 0.290% (fed at its M6 pins, run 049); top 1.85% (12.95 mV) at the 189 bump points, passing (run 047) | runs/049, runs/047 |
 | Slice final timing at SS and FF, flow's mode | closed | setup +8.0 ps, hold +12.7 ps, no slew miss | runs/049 |
-| Top timing at SS and FF, flow's mode, slice's views | closed | run 047 (RTL before `7143413`): setup +7.0 ps, hold +9.2 ps, no slew pin; run 049 (current RTL) after detailed routing: setup -57.3 ps, hold +1.4 ps, ECO stages not finished | runs/047, runs/049 |
-| Top own flat timing over the slices' netlists | closed | setup +10.8 ps at SS, hold +4.9 ps at FF (RTL before `7143413`) | runs/047 |
+| Top timing at SS and FF, flow's mode, slice's views | closed | run 050 (current RTL): setup +19.7 ps, hold +10.0 ps, 17 pins over the slew limit; run 047 (RTL before `7143413`): setup +7.0 ps, hold +9.2 ps, no slew pin | runs/050, runs/047 |
+| Top own flat timing over the slices' netlists | closed | setup +8.0 ps at SS, hold +7.5 ps at FF (run 050) | runs/050 |
 | Routing | no overflow, no violation | slice: 0 violations after every reroute and in the whole-design check, sign-off `routing` passes (run 049); top: no overflow at global routing, 0 violations after every reroute, sign-off `routing` passes (run 047) | runs/049, runs/047 |
 | Setup and hold in four modes, both levels, sign-off | closed | slice: setup +8.0 ps, hold +12.7 ps, every mode and corner passing (run 049); top: setup +9.8 ps, hold +9.2 ps, every mode and corner passing (run 047, RTL before `7143413`) | runs/049, runs/047 |
 | Slew, sign-off | 320 ps | slice: no pin over (run 049); top: no pin over (run 047) | runs/049, runs/047 |
@@ -89,6 +99,7 @@ the code, or by the duplicate finder, and are not fixed.
 | Hand-off timing views | The Liberty views leave out the 5% derates inside the level: at SS the slice's model reads setup up to 21.8 ps and hold up to 28.9 ps better than the slice's own timing, and its outputs' early arrival up to 120.2 ps late, so hold at a receiving register reads too good; the top's model reads setup up to 60.7 ps better at its input ports and early arrival up to 51.3 ps late (runs 046, 047 and 048, `make static-views`) | `write_timing_model` sets the constraints' derating factors aside while it builds a model, and writes one late arc an output; the top is also timed flat over the slices' netlists by the own check, which passes |
 | Hold fix beside the supply via stacks | In run 049 the slice's hold fix at a 15 ps margin put 27 buffers beside scan inputs and macro data pins, and its reroute stood at 21 violations against the M3 and M4 pads of the via stacks from the M2 rails to the M5 straps, at the places of run 048. Taking off the nets at the violations, the short nets beside them and 69 clock nets across them (7 with their tree rule put back) did not move them. | The hold fix now buffers only the pins under 10 ps (one pin in run 049), and its reroute ends clean; a hold fix that needs many buffers in those places may stand again. The router's choice of access points beside a via stack was not changed. |
 | Top on the current RTL | The top's layout of run 049 (RTL of `7143413`, slice of run 049) read setup -57.3 ps after detailed routing, on `promo_ready`'s path into the event queue, whose net crosses the west slice in the M6 band 48 um below its pin. Its first ECO round's setup repair ended at -56.5 ps (RSZ-0062), and its reroute stopped with DRT-0206 on two port-crossing nets. With the retry of commits `6f9a3ac` and `96f55d7` those nets routed, and the round stood at 65 violations, 25 of them cut spacing on V6. Its later ECO stages did not run. | The last complete top layout (run 047) is on the RTL before `7143413`, so the top is not signed off |
+| Resistance-aware routing only at the top's global-route stage | The ECO, hold, slew and sizing stages route globally again without `-resistance_aware`, so a port-crossing net that one of them takes off can stray from its band as in run 049 | A change in those scripts reruns every ECO stage of both levels; in run 050 the top's stages after detailed routing kept setup positive (see runs/050) |
 | Snapshot case in the bench | `snapshot_reset_race` passes on the RTL before `7143413` as well: the copy that the old RTL made just after `rst_n` took the just-cleared counters, so no port shows it. The mutants that make the start flag of the MBIST sequencer or the counters true after the first edge out of reset are equivalent, since the acknowledge follows the request at the same edge. | The test stays as a check of the handshake and of the snapshots' reset |
 | Fairness check in the bench | The check that waiting slices are served in turn is armed only in the burst run's two phases, where the bench knows what the top holds, and it assumes the top holds six responses and three events a slice | Under random traffic the ports do not show when an item reaches the top |
 | Level settings outside the stamps | The router's threads, the ECO rounds, the ECO reroute and the hold margins of each level (`Makefile`: `LEVEL_router_threads`, `LEVEL_eco_rounds`, `LEVEL_eco_reroute`, `LEVEL_grt_hold_margin`, `LEVEL_post_route_hold_margin`, `LEVEL_hold_fix_margin`) reach the scripts through the environment, and a stage reruns only when the content of a script, the constraints or the views it reads changes | A change of one of these settings needs the stages that read it removed by hand; a stamp of them would rerun every built stage at its first build |
