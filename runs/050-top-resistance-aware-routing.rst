@@ -4,7 +4,10 @@
 This run took the top on the current RTL (commit ``7143413``) from global
 routing onward again, after a look at why run 049's worst path crossed the
 west slice so far from its pin. The slice's ECO stages were run again first,
-since commits ``6f9a3ac`` to ``2fd0d62`` change the scripts they read. Every
+since commits ``6f9a3ac`` to ``2fd0d62`` change the scripts they read, and
+its two ECO rounds once more for ``169bade``; the memory guard stopped the
+second of them once, beside the top's detailed routing, and it was started
+again. Every
 stage ran in a clean clone of main, on a build folder copied from run 049's.
 
 How it ran
@@ -38,9 +41,16 @@ How it ran
      - ``2fd0d62``
      - 04:13 to 04:25
    * - 5
-     - ``make top-final``
-     - ``3e78060``
-     - from 04:23
+     - ``make top-final``: detailed routing and the ECO round, then the
+       sizing stage, stopped at 06:30 and run again with the later stages
+       on ``d1f6ca8``
+     - ``3e78060``, ``169bade``, ``d1f6ca8``
+     - 04:23 to 07:36
+   * - 6
+     - ``signoff run signoff/l2p_top.toml --record -j 10``, beside ``make
+       static-checks``, ``make static-picture`` and ``make gatesim``
+     - ``d1f6ca8``
+     - 07:37 to 08:09
 
 The slice again
 ---------------
@@ -218,3 +228,77 @@ rows, and is legalized at the strip or the spine, so the long half stays
 top has one slew round (``top_slew_rounds`` unset), so no second repair
 ran on the first one's extracted wires. The final database has 48,578
 cells (3.0% SLVT) and 83,209 um2 of cells (87% of the rows).
+
+Sign-off and own checks
+-----------------------
+
+``signoff run signoff/l2p_top.toml --record -j 10`` on the final database,
+with the ``l2p_top:slack`` pending row taken out first:
+
+::
+
+  PASS  slack        84 of 84 items passed, 332 s
+  FAIL  electrical   13 of 25 items passed, 327 s
+          fail slew/func/SS: 17 pins over; worst slew_half_21_18758/A 0.4146 ns (at most 0.32), slew_half_5_18742/A 0.4072 ns (at most 0.32)
+          (the same 17 pins in every mode at SS, TT and FF)
+  FAIL  parasitics   0 of 3 items passed, 325 s
+          fail SS: 1 of 49709 loaded nets have no or partial parasitics (unrouted or open?): net5692
+  FAIL  lvs          6 of 7 items passed, 548 s
+          fail opens: 1 of 49822 nets open: net5692 (_32904_/A on M1 at 141.993 103.005 um does not reach _33787_/B)
+  FAIL  routing      5 of 6 items passed, 694 s
+          fail opens: 1 of 49820 signal nets open: net5692 (_32904_/A on M1 at 141.993 103.005 um does not reach _33787_/B)
+  PASS  ir           2 of 2 items passed, 577 s
+  PASS  gatesim      24 of 24 items passed, 659 s
+
+``net5692`` (``place5733``'s output to ``_32904_`` and four ``AND2x2``
+gates, 134.3 um) is the only open net. Its wires changed in the ECO round
+(134.36 um after detailed routing, 134.26 um after the round) and in no
+later stage; the round's router and its whole-design check reported no
+violation, and the flow's extraction gave its timing from the wires it
+has. No stage of the flow checks a net's connectivity after a reroute.
+
+``make static-checks`` on the final databases passed:
+
+::
+
+  PASS flat_setup: worst slack +8.0 ps, TNS 0.0 ps at the slow corner
+  PASS flat_hold: worst slack +7.5 ps, TNS 0.0 ps at the fast corner
+  PASS ir_drop_VDD: 13.00 mV, 1.857% of 0.7 V (limit 2.5%, 17.50 mV)
+  PASS ir_drop_sum_VDD: 13.00 mV here and 3.29 mV below, 16.29 mV, 2.327% of 0.7 V (limit 3%)
+  PASS ir_drop_VSS: 14.90 mV, 2.129% of 0.7 V (limit 2.5%, 17.50 mV)
+  PASS ir_drop_sum_VSS: 14.90 mV here and 2.82 mV below, 17.72 mV, 2.531% of 0.7 V (limit 3%)
+  PASS slvt_share: 1452 of 49010 standard cells SLVT, 3.0% (limit 32%)
+  PASS aspect: 283.392 x 354.510 um, height over width 1.251 (1.250 +-5%)
+  PASS channels: widest channel 9.894 um over 5 um or more (limit 10 um)
+  PASS edge_strips: widest strip to the die edge 8.000 um (limit 10 um)
+  PASS chain_balance: longest 8075, shortest 8070, 0.06% over the shortest (limit 2%)
+
+The top's picture is ``runs/img/l2p_top_050.png`` (``make static-picture``).
+
+The sign-off's verdict and figures:
+
+::
+
+  PASS  drc          3 of 3 items passed, 1689 s
+  PASS  clocks       44 of 44 items passed, 633 s
+  SIGNOFF FAIL l2p_top (not signed off): 24 passed; failed: routing, lvs,
+    parasitics, electrical; not applicable: lock, frozen, antenna, rebuilt,
+    faults, record
+  setup_slack_ns=0.019728 hold_slack_ns=0.006471 cell_area_um2=7050.2
+  wire_length_um=4.5904e+05 power_mw=198.24 timed_endpoints=71284
+
+``--record`` rewrote the top's rows of ``runs/signoff.csv``. ``signoff/pending``
+has rows for the four failed checks in place of the ``l2p_top:slack`` row.
+
+``make gatesim`` on the final netlists passed: the cell models, scan shift
+through the four chains of each level (1,511 to 1,512 and 8,070 to 8,075
+flops), four-state reset of both levels, and the three MBIST runs (clean,
+a stuck bit in a ``fakeram_256x128`` and in a ``fakeregfile_128x64``; 2,567
+cycles from start to done).
+
+What was not run
+----------------
+
+The hand-off (``make handoff``, ``make static-views`` and ``make
+handoff-results``) was not run on this run's databases. No ECO for the open
+net or the slew pins was tried in this run.

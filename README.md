@@ -55,22 +55,22 @@ The slice of run 049 is in `runs/img/l2p_slice_049.png`.
 | Lookups accepted, spread traffic | 100% | 100% | bench `workload` |
 | Updates accepted, spread traffic | 100% | 100% | bench `workload` |
 | Lookup latency without contention | at most 10 cycles | 8 idle, 9 worst in the run | bench `latency` |
-| MBIST of all 16 macros in parallel | at most 3,500 cycles | 2,567 on the final netlists, clean and with a stuck bit in each macro type (own check); in the bench also with several bits failing at several rows of two SRAMs and two trackers | `make gatesim` (run 047), bench `mbist_fault` |
+| MBIST of all 16 macros in parallel | at most 3,500 cycles | 2,567 on the final netlists, clean and with a stuck bit in each macro type (own check); in the bench also with several bits failing at several rows of two SRAMs and two trackers | `make gatesim` (run 050), bench `mbist_fault` |
 | SLVT share of cells | at most 32% a level | slice 1.2% (run 049), top 3.0% (run 050) (own check) | runs/049, runs/050 |
-| Scan chains, longest within 2% of shortest | 2% | slice 1,511 to 1,512 (run 049); top 8,070 to 8,075 a whole chain (run 050); shift simulation through every chain passes on the final netlists (slice run 049, top run 047 on the RTL before `7143413`; run 050 in progress) | `make gatesim`, `make static-checks`, runs/049, runs/050 |
+| Scan chains, longest within 2% of shortest | 2% | slice 1,511 to 1,512 (run 049); top 8,070 to 8,075 a whole chain (run 050); shift simulation through every chain passes on the final netlists (slice run 049, top run 050) | `make gatesim`, `make static-checks`, runs/049, runs/050 |
 | Slice size | about 25,000 cells; die 18,000 to 19,400 um2 (goal) | 26,189 cells synthesized; 111.996 x 167.130 um, 18,718 um2 | runs/049 |
 | Top size | about 35,000 cells (revised plan); die at most 105,000 um2 (goal) | 35,464 cells synthesized; 283.392 x 354.510 um, 100,465 um2 | runs/049 |
 | Static IR drop, own check | 2.5% top, 0.5% slice, at most 3% summed on each rail | slice 0.470% VDD, 0.403% VSS (run 049); top 1.857% VDD, 2.129% VSS, summed with the slice 2.327% and 2.531% (run 050) | runs/049, runs/050 |
-| Static IR drop, sign-off | 2.5% top, 0.5% slice | slice 0.290% (fed at its M6 pins, run 049); top 1.85% (12.95 mV) at the 189 bump points, passing (run 047) | runs/049, runs/047 |
+| Static IR drop, sign-off | 2.5% top, 0.5% slice | slice 0.290% (fed at its M6 pins, run 049); top passing at the 189 bump points (run 050; 1.85%, 12.95 mV, in run 047) | runs/049, runs/050, runs/047 |
 | Slice final timing at SS and FF, flow's mode | closed | setup +8.0 ps, hold +12.7 ps, no slew miss | runs/049 |
 | Top timing at SS and FF, flow's mode, slice's views | closed | run 050 (current RTL): setup +19.7 ps, hold +10.0 ps, 17 pins over the slew limit; run 047 (RTL before `7143413`): setup +7.0 ps, hold +9.2 ps, no slew pin | runs/050, runs/047 |
 | Top own flat timing over the slices' netlists | closed | setup +8.0 ps at SS, hold +7.5 ps at FF (run 050) | runs/050 |
-| Routing | no overflow, no violation | slice: 0 violations after every reroute and in the whole-design check, sign-off `routing` passes (run 049); top: no overflow at global routing, 0 violations after every reroute, sign-off `routing` passes (run 047) | runs/049, runs/047 |
-| Setup and hold in four modes, both levels, sign-off | closed | slice: setup +8.0 ps, hold +12.7 ps, every mode and corner passing (run 049); top: setup +9.8 ps, hold +9.2 ps, every mode and corner passing (run 047, RTL before `7143413`) | runs/049, runs/047 |
-| Slew, sign-off | 320 ps | slice: no pin over (run 049); top: no pin over (run 047) | runs/049, runs/047 |
-| Clock slew and port skew, sign-off | 60 ps, 50 ps | slice: clock slew 47.2 ps, port skew 48.4 ps, passing (run 049); top: clock slew 47.4 ps at TT; every port register within sign-off's window (port skew figure 59.3 ps), passing (run 047) | runs/049, runs/047 |
+| Routing | no overflow, no violation | slice: 0 violations after every reroute and in the whole-design check, sign-off `routing` passes (run 049); top: no overflow at global routing, 0 violations after every reroute, but sign-off `routing` and `lvs` find one open net, `net5692` (run 050); DRC passes | runs/049, runs/050 |
+| Setup and hold in four modes, both levels, sign-off | closed | slice: setup +8.0 ps, hold +12.7 ps, every mode and corner passing (run 049); top: setup +19.7 ps, hold +6.5 ps, every mode and corner passing (run 050) | runs/049, runs/050 |
+| Slew, sign-off | 320 ps | slice: no pin over (run 049); top: 17 pins over in every mode and corner, up to 414.6 ps at SS, on west-slice crossings (run 050); no pin over in run 047 (RTL before `7143413`) | runs/049, runs/050 |
+| Clock slew and port skew, sign-off | 60 ps, 50 ps | slice: clock slew 47.2 ps, port skew 48.4 ps, passing (run 049); top: `clocks` passes, 44 of 44 items (run 050) | runs/049, runs/050 |
 | Slice utilization, own check | 53% +-2 | 52.8% | runs/049 |
-| Shift, reset and MBIST simulation on the netlist | pass | `make gatesim` on the final netlists: four chains a level, four-state reset and three MBIST runs pass (run 047, RTL before `7143413`); the slice's scan and reset pass on run 049's netlist | runs/047, runs/049 |
+| Shift, reset and MBIST simulation on the netlist | pass | `make gatesim` on the final netlists: four chains a level, four-state reset at both levels and three MBIST runs pass (run 050) | runs/050 |
 | Mutants caught | 85% of 30, 70% of 20 in control | top 29/30 and 20/20 after the bench's fairness check, slice 30/30 and 18/20 | sign-off `mutants` |
 | Coverage of lines and branches | 90% | top 99.78% and 99.53%, slice 100% and 100%, both in CI | sign-off `coverage` |
 
@@ -98,8 +98,8 @@ the code, or by the duplicate finder, and are not fixed.
 | ECO repair on placement estimates | The top's ECO round placed `wire18670`, a BUFx24 driving 123 loads (107.7 fF), which reached 515 ps of slew on its extracted wires; the slew repair split it and the threshold-voltage stage recovered the setup (run 047). The slew repair's halfway buffers on port crossings fall over a slice and are legalized up to 58.2 um away. | The final database passes, but the repair of such nets depends on the later stages |
 | Hand-off timing views | The Liberty views leave out the 5% derates inside the level: at SS the slice's model reads setup up to 21.8 ps and hold up to 28.9 ps better than the slice's own timing, and its outputs' early arrival up to 120.2 ps late, so hold at a receiving register reads too good; the top's model reads setup up to 60.7 ps better at its input ports and early arrival up to 51.3 ps late (runs 046, 047 and 048, `make static-views`) | `write_timing_model` sets the constraints' derating factors aside while it builds a model, and writes one late arc an output; the top is also timed flat over the slices' netlists by the own check, which passes |
 | Hold fix beside the supply via stacks | In run 049 the slice's hold fix at a 15 ps margin put 27 buffers beside scan inputs and macro data pins, and its reroute stood at 21 violations against the M3 and M4 pads of the via stacks from the M2 rails to the M5 straps, at the places of run 048. Taking off the nets at the violations, the short nets beside them and 69 clock nets across them (7 with their tree rule put back) did not move them. | The hold fix now buffers only the pins under 10 ps (one pin in run 049), and its reroute ends clean; a hold fix that needs many buffers in those places may stand again. The router's choice of access points beside a via stack was not changed. |
-| Top on the current RTL | The top's layout of run 049 (RTL of `7143413`, slice of run 049) read setup -57.3 ps after detailed routing, on `promo_ready`'s path into the event queue, whose net crosses the west slice in the M6 band 48 um below its pin. Its first ECO round's setup repair ended at -56.5 ps (RSZ-0062), and its reroute stopped with DRT-0206 on two port-crossing nets. With the retry of commits `6f9a3ac` and `96f55d7` those nets routed, and the round stood at 65 violations, 25 of them cut spacing on V6. Its later ECO stages did not run. | The last complete top layout (run 047) is on the RTL before `7143413`, so the top is not signed off |
-| Resistance-aware routing only at the top's global-route stage | The ECO, hold, slew and sizing stages route globally again without `-resistance_aware`, so a port-crossing net that one of them takes off can stray from its band as in run 049 | A change in those scripts reruns every ECO stage of both levels; in run 050 the top's stages after detailed routing kept setup positive (see runs/050) |
+| Top on the current RTL | Run 050's top (RTL of `7143413`) passes `signoff`'s slack check in every mode and corner, but has 17 pins over the slew limit on port crossings of the west slices and one open net (`net5692`) from its ECO round's reroute. The router, its whole-design check and the flow's own timing did not see the open net. | The top is not signed off on the current RTL; the last top SIGNOFF PASS (run 047) is on the RTL before `7143413`. The next steps are a slew repair of crossings that sizes the port drivers or buffers at the spine's edge in place of a halfway buffer, and an opens check after each reroute. |
+| Resistance-aware routing only at the top's global-route stage | The ECO, hold, slew and sizing stages route globally again without `-resistance_aware`, so a port-crossing net that one of them takes off can stray from its band as in run 049 | A change in those scripts reruns every ECO stage of both levels. In run 050 the top's setup stayed positive through its ECO stages (+7.6 ps to +19.7 ps), and the crossings' routed excess over their half perimeter fell only from 30.8 um (after detailed routing) to 29.3 um in the final database |
 | Snapshot case in the bench | `snapshot_reset_race` passes on the RTL before `7143413` as well: the copy that the old RTL made just after `rst_n` took the just-cleared counters, so no port shows it. The mutants that make the start flag of the MBIST sequencer or the counters true after the first edge out of reset are equivalent, since the acknowledge follows the request at the same edge. | The test stays as a check of the handshake and of the snapshots' reset |
 | Fairness check in the bench | The check that waiting slices are served in turn is armed only in the burst run's two phases, where the bench knows what the top holds, and it assumes the top holds six responses and three events a slice | Under random traffic the ports do not show when an item reaches the top |
 | Level settings outside the stamps | The router's threads, the ECO rounds, the ECO reroute and the hold margins of each level (`Makefile`: `LEVEL_router_threads`, `LEVEL_eco_rounds`, `LEVEL_eco_reroute`, `LEVEL_grt_hold_margin`, `LEVEL_post_route_hold_margin`, `LEVEL_hold_fix_margin`) reach the scripts through the environment, and a stage reruns only when the content of a script, the constraints or the views it reads changes | A change of one of these settings needs the stages that read it removed by hand; a stamp of them would rerun every built stage at its first build |
