@@ -25,8 +25,8 @@ and `signoff`'s slack check passes in every mode and corner. `signoff`
 fails it on two items: 17 pins over the 320 ps slew limit, on port
 crossings of the west slices whose slew repair's halfway buffers were
 legalized beside the strip or the spine (up to 414.6 ps), and one net
-(`net5692`) that the ECO round's reroute left open, which the `lvs` and
-`parasitics` checks find. The last top SIGNOFF PASS (run 047) is on the RTL
+(`net5692`) that the ECO round's reroute left open, which the `routing`,
+`lvs` and `parasitics` checks find. The last top SIGNOFF PASS (run 047) is on the RTL
 before `7143413`.
 The hand-off views' Liberty files also lack the derates inside each level.
 `signoff/pending` lists what stays open.
@@ -41,8 +41,8 @@ router run over the whole design. A partial reroute that a failed attempt
 stopped routes that attempt's nets again with the ones the router names,
 and one left with violations gives way to a whole reroute. The top's
 global routing weighs the wires' resistance (`-resistance_aware`), which
-keeps the buses that cross the west slices on M6 nearer their pins
-(run 050). The top has a west port strip of 8 um
+kept `promo_ready`'s crossing of the west slice straight on M6, though the
+crossings as a whole strayed about as much as before (run 050). The top has a west port strip of 8 um
 with a `BUFx12f` beside every data input pin, clock pins that the tree
 builder left far from their driver hung on a near leaf of their branch,
 and M8 and M9 supply straps over the four slices (the picture, run 050).
