@@ -87,7 +87,7 @@
       "+test=burst",
       "+test=ecc",
       "+test=backpressure +seed=3",
-      "+test=resets,mbist_reset_race,snapshot_reset_race",
+      "+test=resets,mbist_reset_race,snapshot_reset_race +verilator+rand+reset+2",
       "+test=regs",
       "+test=ordering,promote_toggle",
       "+test=random +seed=1",

@@ -50,3 +50,4 @@ run,name,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells
 049,clean-build-slice-signed-off,slice signoff (PASS); top ECO round stopped (65 violations),8.0,0.0,12.7,0,0,9570,38605
 050,top-resistance-aware-routing,top signoff (FAIL: 17 slew pins and one open net),19.7,0.0,6.5,0,0,83209,48578
 051,top-crossings-off-thin-layers,top signoff (PASS),16.6,0.0,5.1,0,0,83207,48558
+052,top-bench-random-start,top bench (PASS; FAIL with the upper-half counter reset dropped),,,,,,,

@@ -80,6 +80,19 @@ The top has twice its estimated cells. Its four request queues take three
 requests a cycle each and hold a whole request with its 64-bit extent mask
 in every entry.
 
+The top bench's run `resets,mbist_reset_race,snapshot_reset_race` starts
+from a random power-up state: its plusargs in `designs/l2p_top.json` add
+`+verilator+rand+reset+2`, which fills every variable of the RTL and the
+bench that has no initial value with values drawn from the seed that
+sign-off passes (`+verilator+seed+1`). In sign-off's `bench` and
+`coverage` checks the other eleven top runs and the twelve slice runs start
+from zeros; its `mutants` check starts them from ones. A register whose
+reset is lost but whose reset value is zero therefore shows in `bench` only
+in that run: with the reset of the counters' upper halves dropped
+(`rtl/top/l2p_counters.sv`, `high <= '0`), the run fails at its first
+counter check, LOOKUPS reading `8d690001` where the bench counted 1, and
+the other eleven runs pass (run 052).
+
 ## Known weaknesses
 
 These were found by the sign-off mutation and coverage checks, by reading
@@ -90,6 +103,7 @@ the code, or by the duplicate finder, and are not fixed.
 | Top mutant survivor (`l2p_mbist_sequencer`, read enable of the trackers' test port forced on whenever the march is idle) | Caught by no run. The extra reads land on the row that the last march operation read, and the tracker discards read data that no update follows. Only an update pushed in the first cycle after an MBIST start could be decided on the wrong row. | The interface specification (MBIST_STATUS) has MBIST started with the engine idle and defines no result otherwise, so no test can expect one. The design does not block that start. |
 | Slice mutant survivor (`l2p_slice_inflight`, reset of an entry's age dropped) | Caught by no run | The age is read only together with the entry's pending bit, which is reset, and the allocation that sets pending also sets the age. The mutant is equivalent. |
 | Slice mutant survivor (`l2p_slice_respond`, result register loaded in every cycle) | Changes `rsp_result` only while `rsp_valid` is low | The interface specification does not say what a data output carries while its valid is low, and the top stores results only with valid. A mutant that changes data only while valid is low will survive. |
+| Power-up state in the benches | In sign-off's `bench` check only the top's `resets,mbist_reset_race,snapshot_reset_race` run starts from a random state. A lost reset of a zero-valued register in the slice shows only through that run of the top bench, and only where the register reaches the top's ports within it; the slice bench starts all its runs from zeros. | A random start in a slice run was not tried. Each bench has twelve runs, the most that sign-off allows, so a random start goes into an existing run. A random start hides a lost reset only where the drawn value equals the reset value. |
 | Top coverage, counter carry into the upper 16 bits | Not reached in the bench | It needs 65,536 events on one counter, which would triple the register run in every mutant and netlist run |
 | Top coverage, MBIST cycle count stopping at 4,095 | Unreachable | Every engine finishes in 2,567 cycles |
 | MBIST fault model | The macro models inject stuck-at bits on reads, one or several bits at several rows of chosen instances | Transition and coupling faults are not simulated, and the down elements of March C- never decide the first failure in the directed case |
