@@ -50,7 +50,9 @@ How it ran
 Results
 -------
 
-Step 2, the failing run's first errors (the bench stops at 20)::
+Step 2, chosen lines of the failing run's log: its first two errors, the
+UPDATES error, the first error of a snapshot taken under traffic, and the
+last line (the bench stops at 20 errors)::
 
     ERROR cycle 2209: LOOKUPS reads 2372468737 (8d690001), the bench counted 1 (00000001)
     ERROR cycle 2229: PAGE_HITS reads 2441347072 (91840000), the bench counted 0 (00000000)
